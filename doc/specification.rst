@@ -722,3 +722,49 @@ write. This follows the freeze rules of the AMBSLP firmware documentation
 (section 1.1.3). A release clears the freeze and restarts recording at
 pointer 0. Reading a spy buffer that is not frozen is allowed but its content
 may change under the read.
+
+SRAM interface
+--------------
+
+Each SRAM is a 1M x 36 pipelined synchronous burst SRAM at 125 MHz. The board
+wires 61 pins per device (see the pin plan) and every access is a single
+access started by ADSC_n, so burst advance is tied off. The controller uses
+these pin rules. Figures marked *assumed* are typical values for such a
+device and must be checked against the part chosen for the board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Edge ``k``
+     - Edge ``k + 1``
+     - Edge ``k + 2``
+   * - read
+     - address, ce_n low, adsc_n low, gw_n high
+     - (next access may start)
+     - data valid tCO after this edge, until tOH after edge ``k + 3``
+   * - write
+     - address, ce_n low, adsc_n low
+     - gw_n low and data driven (setup and hold about this edge)
+     -
+
+A new access can start at every edge. The controller drives DQ only for
+write data and turns the bus around with one idle edge between the last read
+data and the first write data. oe_n is low while read data are due and high
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - tCO, clock to data valid
+     - 3.1 ns (assumed)
+   * - tOH, data hold after clock
+     - 1.0 ns (assumed)
+   * - tS and tH, input setup and hold
+     - 1.4 ns and 0.4 ns (assumed)
+   * - board trace delay, each way
+     - 0.6 ns (assumed)
+
+Read data are captured on the phase-shifted copy of sclk, then moved to sclk.
