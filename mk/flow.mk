@@ -1,38 +1,43 @@
 # SYNTHESIS, PACKING AND PLACE AND ROUTE OF THE WHOLE DEVICE
 
-RTL_FILES   := $(shell sed -e 's/\#.*//' rtl/files.f)
-LPF         := constraints/board.lpf
-DEVICE_ARGS := --85k --package CABGA554 --speed 8
-SEED        ?= 1
-SEEDS       ?= 1 2 3 4
-STAGE       := $(PYTHON) scripts/stage.py --build $(BUILD)
+RTL_FILES    := $(shell sed -e 's/\#.*//' rtl/files.f)
+LPF          := constraints/board.lpf
+TIMING_LPF   := constraints/timing.lpf
+ECP5_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+DEVICE_ARGS  := --85k --package CABGA554 --speed 8
+SEED         ?= 1
+SEEDS        ?= 1 2 3 4
+STAGE        := $(PYTHON) scripts/stage.py --build $(BUILD)
+NETLIST      := $(BUILD)/synth/latest/barwing.json
 
-.PHONY: synth pack pnr pnr-seeds bitstream release-flow
+.PHONY: synth pack pnr pnr-only pnr-seeds bitstream
 
 synth:
-	$(STAGE) --name synth --inputs rtl/files.f $(RTL_FILES) -- \
-	  yosys -q -l '$$OUT/yosys.log' -p "read_verilog -lib +/ecp5/cells_bb.v; \
-	    read_slang -f rtl/files.f --top barwing_top; \
-	    synth_ecp5 -nowidelut -top barwing_top -json \$$OUT/barwing.json; \
-	    tee -q -o \$$OUT/utilization.txt stat"
+	$(STAGE) --name synth --inputs rtl/files.f $(RTL_FILES) -- sh -c ' \
+	  yosys -q -l $$OUT/yosys.log -p "read_slang -v $(ECP5_CELLS) -f rtl/files.f --top barwing_top; \
+	    synth_ecp5 -nowidelut -top barwing_top -json $$OUT/barwing.json; \
+	    tee -q -o $$OUT/utilization.txt stat"'
 
 pack: synth
-	$(STAGE) --name pack --inputs $(BUILD)/synth/latest/barwing.json $(LPF) -- \
-	  sh -c 'nextpnr-ecp5 $(DEVICE_ARGS) --lpf $(LPF) --json $(BUILD)/synth/latest/barwing.json \
-	    --pack-only --report $$OUT/report.json > $$OUT/nextpnr.log 2>&1'
+	$(STAGE) --name pack --inputs $(NETLIST) $(LPF) $(TIMING_LPF) -- sh -c ' \
+	  nextpnr-ecp5 $(DEVICE_ARGS) --lpf $(LPF) --lpf $(TIMING_LPF) --json $(NETLIST) \
+	    --pack-only --log $$OUT/nextpnr.log --quiet'
 
 pnr: synth
-	$(STAGE) --name pnr-seed$(SEED) --inputs $(BUILD)/synth/latest/barwing.json $(LPF) -- \
-	  sh -c 'nextpnr-ecp5 $(DEVICE_ARGS) --lpf $(LPF) --json $(BUILD)/synth/latest/barwing.json \
+	$(MAKE) pnr-only SEED=$(SEED)
+
+pnr-only:
+	$(STAGE) --name pnr-seed$(SEED) --inputs $(NETLIST) $(LPF) $(TIMING_LPF) -- sh -c ' \
+	  nextpnr-ecp5 $(DEVICE_ARGS) --lpf $(LPF) --lpf $(TIMING_LPF) --json $(NETLIST) \
 	    --placer static --seed $(SEED) --report $$OUT/report.json --write $$OUT/routed.json \
-	    --textcfg $$OUT/barwing.config > $$OUT/nextpnr.log 2>&1'
+	    --textcfg $$OUT/barwing.config --log $$OUT/nextpnr.log --quiet'
 
 pnr-seeds: synth
 	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEEDS))
 
 pnr-seed-%:
-	$(MAKE) pnr SEED=$*
+	$(MAKE) pnr-only SEED=$*
 
 bitstream: pnr
-	$(STAGE) --name bitstream --inputs $(BUILD)/pnr-seed$(SEED)/latest/barwing.config -- \
-	  ecppack --compress $(BUILD)/pnr-seed$(SEED)/latest/barwing.config '$$OUT/barwing.bit'
+	$(STAGE) --name bitstream --inputs $(BUILD)/pnr-seed$(SEED)/latest/barwing.config -- sh -c ' \
+	  ecppack --compress $(BUILD)/pnr-seed$(SEED)/latest/barwing.config $$OUT/barwing.bit'

@@ -37,7 +37,7 @@ module clock_reset (
   // ULC: LEFT EDGE CLOCK, REGISTER CLOCK, REFERENCE COPY
   // The dedicated input pair reaches only this PLL, so the other three take a 40 MHz copy
   // from CLKOS2 over the primary clock network.
-  (* BEL = "X0/Y4/EHXPLL_UL" *)
+  (* BEL = "X1/Y4/EHXPLL_UL" *)
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),
     .CLKOP_DIV(4),  .CLKOP_ENABLE("ENABLED"),  .CLKOP_CPHASE(3),   .CLKOP_FPHASE(0),
@@ -66,7 +66,7 @@ module clock_reset (
 
   // LRC: SRAM CLOCK AND READ CAPTURE CLOCK
   // CLKOS trails CLKOP by two VCO periods (2.67 ns) to centre the capture on the SRAM data eye.
-  (* BEL = "X125/Y92/EHXPLL_LR" *)
+  (* BEL = "X124/Y94/EHXPLL_LR" *)
   EHXPLLL #(
     .CLKI_DIV(8), .CLKFB_DIV(25), .FEEDBK_PATH("CLKOP"),
     .CLKOP_DIV(6), .CLKOP_ENABLE("ENABLED"), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
@@ -80,7 +80,7 @@ module clock_reset (
   );
 
   // LLC: MATCHER CLOCK
-  (* BEL = "X0/Y92/EHXPLL_LL" *)
+  (* BEL = "X2/Y94/EHXPLL_LL" *)
   EHXPLLL #(
     .CLKI_DIV(4), .CLKFB_DIV(9), .FEEDBK_PATH("CLKOP"),
     .CLKOP_DIV(8), .CLKOP_ENABLE("ENABLED"), .CLKOP_CPHASE(7), .CLKOP_FPHASE(0)
