@@ -8,8 +8,10 @@ leave on 12 output lanes. The device is an LFE5U-85F-8 in CABGA554.
 
 This document fixes every format, rule and number that the RTL, the model and
 the testbenches share. The pin plan is in ``doc/pins.rst``, the clock and reset
-plan in ``doc/clocks.rst`` and the externally visible behaviour of ports and
-registers in ``doc/interface.rst``.
+plan in ``doc/clocks.rst``, the externally visible behaviour of ports and
+registers in ``doc/interface.rst``, and the derivation of every rate and
+budget in ``doc/budgets.rst``. The queue protocol of the buffer managers is
+included below from ``doc/queue_protocol.rst``.
 
 Geometry and numbering
 ----------------------
@@ -98,9 +100,11 @@ header byte and its end of frame: a code or running-disparity error, a K
 character other than K28.6, a chip ID that is not the next expected one, a
 strip byte not greater than the previous strip byte of the same chip, a header
 hybrid number that differs from the link's own number, fewer than six chip IDs
-before the end of frame, or more than 79 characters without an end of frame.
-Clusters completed before the error are kept, the rest of the frame is ignored
-and the frame end carries the flag.
+before the end of frame, a strip byte before the first chip ID, an end of
+frame between a strip byte and its pulse height, or more than 79 characters
+without an end of frame. Clusters completed before the error are kept, and a
+run still open at the error is closed there and kept. The rest of the frame
+is ignored and the frame end carries the flag.
 
 A link loses alignment on four code or disparity errors within 64 characters,
 or on 160 characters without an idle. It then searches again (see Link loss and
@@ -131,14 +135,22 @@ one cluster. For a piece of ``n`` strips starting at ``s0``, with pulse heights
    long   = (n >= 4)
 
 Because the weights are clamped at zero the centroid never leaves the piece,
-and the final ``min`` only states that bound. The RTL can use a reciprocal
-table and a multiplier for the divide. It must give exactly the quotient above
-for every ``W`` and ``M`` in range, and the model's unit tests check the table
+and the final ``min`` only states that bound. The RTL uses a reciprocal
+table and one multiplier for the divide. With ``L`` the bit length of ``W``
+(1 to 10), the table holds ``R[W] = ceil(2^(L + 16) / W)`` in 18 bits and
+
+.. code-block:: text
+
+   offset = ((32 * M + W) * R[W]) >> (L + 17)
+
+which equals the exact quotient for every ``W`` and ``M`` in range because
+``32 M + W`` stays below 2^16. The model's unit tests check this
 exhaustively.
 
 Clusters leave the clusterer in increasing ``s0``. The cluster maximum
 ``CLUSTER_MAX`` (0 to 31) limits the clusters kept from one hybrid frame. Later
-clusters are dropped and the frame carries the *truncated* flag.
+clusters are dropped and the frame carries the *truncated* flag. A maximum of
+0 keeps no clusters.
 
 Routing and boundary copies
 ---------------------------
@@ -499,10 +511,10 @@ Default values
      - 96
    * - UV_WINDOW
      - 12
-     - 640
+     - 320
    * - Y_WINDOW
      - 12
-     - 64
+     - 24
    * - KU, KV
      - 16
      - 21,845 and 43,691 (one and two thirds)

@@ -115,7 +115,7 @@ package barwing_pkg;
 
   localparam wclk_settings_t WCLK_SETTINGS_DEFAULT = '{cluster_max: 5'd16, band: 11'd512};
   localparam match_settings_t MATCH_SETTINGS_DEFAULT = '{
-    dx_window: 7'd96, uv_window: 12'd640, y_window: 12'd64,
+    dx_window: 7'd96, uv_window: 12'd320, y_window: 12'd24,
     ku: 16'd21845, kv: 16'd43691, su: 12'd512, sv: 12'd512};
 
 endpackage
