@@ -1,0 +1,273 @@
+Rate and latency budgets
+========================
+
+We derive every rate budget of the board here and check it with the bit-exact model. The
+model figures come from one run of ``make model-figures`` (``python3 -m model.figures``),
+recorded with its commit in ``runs/model-figures.md``. Frames are 2 µs, so the frame rate is
+500,000 per second.
+
+Model loads
+-----------
+
+The generator places straight tracks through the six x-u-v-x sectors of a ring of 4,608 strips.
+Stereo layers measure ``u = x + y tan(alpha)`` and ``v = x - y tan(alpha)`` with
+``tan(alpha) = 1/24`` and ``|y|`` up to 384 strip pitches, so the stereo shift is at most 16
+strips (256 sixteenths). With equally spaced layers the x projections at layers 1 and 2 are one
+and two thirds of ``dx`` (``KU`` and ``KV``), and with ``SU = SV = 512`` the matcher's ``y`` is
+``y / 3``, which spans the 8-bit field. Slopes are up to 1.5 strips per layer gap, so ``|dx|``
+stays below 72 sixteenths inside ``DX_WINDOW`` of 96. Tracks near a sector edge, up to 22
+strips of shift and slope, stay inside the default ``BAND`` of 32 strips.
+
+Charge is shared over one, two or three strips (75 %, 22 % and 3 %), the total follows a
+Landau-like distribution with its peak at 40 counts, and every read-out strip carries Gaussian
+noise of 2.5 counts, so neighbour strips often read negative. Strips at or above 8 counts are
+hit, both neighbours of a hit are read out, 0.5 % of the strips are dead and never read out, and
+noise hits are added per hybrid. A hybrid that would exceed 31 pairs drops whole runs from its
+high end.
+
+.. list-table:: Loads
+   :header-rows: 1
+
+   * - Load
+     - Tracks per sector
+     - Noise clusters per hybrid
+     - Clusters per hybrid and frame (model)
+     - Runs dropped per hybrid frame
+   * - average
+     - 2.0 (Poisson)
+     - 5.4
+     - 5.94
+     - 0.091
+   * - 1.5 times average
+     - 3.0 (Poisson)
+     - 8.1
+     - 8.09
+     - 0.831
+   * - full link load
+     - 8, then noise to 11
+     - fill
+     - 11.00
+     - 0
+
+The full-load frames carry exactly 11 single-strip clusters in 31 pairs on every hybrid, two of
+them on strips 0 and 767. At 1.5 times the average the links cannot carry the requested load,
+because clusters average about 3.3 read-out strips and 9 of them need about 30 of the 31 pairs.
+The hybrids then drop runs and the matchers see 8.1 clusters per hybrid, not 9.
+
+The requirements give two figures for the average, six clusters per hybrid and an output about
+two thirds full. Together they fix the share of clusters that come from tracks, because every
+tracklet costs one output word. We chose 2.0 tracks per sector and 5.4 noise clusters per
+hybrid, which gives 5.94 clusters per hybrid and a fill of 0.669 (see Output).
+
+Link characters and full link load
+----------------------------------
+
+A link runs at 400 Mb/s with 10-bit characters, which gives 40 M characters per second and
+exactly 80 characters per frame. The character map of the specification spends 4 header
+characters, 12 chip characters, one end of frame and at least one idle, which leaves 62
+characters for 31 strip pairs. A cluster of one hit strip needs three pairs, or two at either
+end of the hybrid, so the most clusters a frame can carry is 2 + 2 + 9 x 3 = 31 pairs for 11
+clusters. The model checks this map in ``test_link.py``, and the full-load generator fills every
+hybrid frame to exactly 31 pairs and 11 clusters.
+
+The requirements size the SRAM clock for twelve clusters per hybrid (144 M clusters per
+second). The link format is the external figure, so we keep 11 (132 M clusters per second) as
+full link load, and also show the SRAM budget at twelve below.
+
+SRAM accesses
+-------------
+
+A sector frame is one header, ``ceil(R / 2)`` data words and one trailer, written once and read
+once. One device carries three sectors, so its rate is ``3 x 2 x words x 500,000`` against the
+budget of 125 MHz x 70 % = 87.5 M accesses per second.
+
+.. list-table:: SRAM accesses per device
+   :header-rows: 1
+
+   * - Case
+     - Records per sector frame
+     - Words per sector frame
+     - Accesses per second
+   * - requirements' sizing, 12 clusters, no header, trailer or copies
+     - 48
+     - 24
+     - 72.0 M
+   * - full link load, model, reads at the write rate
+     - 44 + 10.64 copies
+     - 29.54
+     - 88.63 M
+   * - twelve clusters with the same copies, by arithmetic
+     - 48 + 10.64
+     - 31.3
+     - 94.0 M
+   * - full link load, model, reads limited by the output (r = 0.708)
+     - 44 + 10.64
+     - 29.54
+     - 44.31 M + 31.37 M = 75.68 M
+   * - average, model
+     - 4 x 5.94 + 1.94
+     - 15.11
+     - 45.32 M
+
+The copies are high at full link load because every full-load hybrid has a cluster on strip 0
+and one on strip 767, and both lie in the band, which adds eight copies to every sector frame.
+
+At full link load with reads as fast as writes the device needs 88.63 M accesses per second,
+1.3 % above the 87.5 M budget. The requirement's own arithmetic (144 M accesses over two devices
+at 70 %) gives 103 MHz, so its 125 MHz already held that margin, and headers, trailers and
+copies use it up. We keep 125 MHz and 70 % as the budget and record the miss. In operation the
+reads can never run at the write rate at full load, because the output drains only 70 % of the
+full-load frames (see Output), so the device sees at most 75.68 M. Note also that the pin rules
+of the specification lose two edges at each read-to-write turnaround. Allowing one more at the
+write-to-read turnaround, batches of eight accesses per direction use 16 of 19 edges (84 %),
+and 88.63 M needs only 71 %.
+
+Matcher loop
+------------
+
+The loop cost is the specification's cost model, counted by the model per sector frame with the
+default settings.
+
+.. list-table:: Matcher loop cycles per sector frame
+   :header-rows: 1
+
+   * - Load
+     - Mean
+     - 99th percentile
+     - Maximum
+     - Bound on the mean
+   * - average
+     - 10.17
+     - 15
+     - 19
+     -
+   * - 1.5 times average
+     - 12.54
+     - 17
+     - 20
+     - 180
+   * - full link load
+     - 18.61
+     - 23
+     - 29
+     - 320
+
+Both bounds are met by more than a factor of ten. At full link load a sector frame has 11 own
+x0 records, so the loop costs about 1.4 cycles per x0 beyond the fixed four. At 90 MHz the
+full-load loop takes about 0.2 µs of the 2 µs frame, so the matchers are never the bottleneck
+and no change of the loop is needed.
+
+Output
+------
+
+Twelve lanes at 40 M characters per second carry 480 M bytes, or 120 M words per second, which
+is 240 words per frame and the requirements' 3.84 Gb/s. One character period in 256 is an
+alignment period, so 239.06 words per frame are available.
+
+.. list-table:: Output words per frame
+   :header-rows: 1
+
+   * - Load
+     - Mean
+     - 99th percentile
+     - Maximum
+     - Fill of 239.06
+   * - average
+     - 159.9
+     - 200
+     - 217
+     - 0.669
+   * - 1.5 times average
+     - 214.0
+     - 242
+     - 253
+     - 0.895
+   * - full link load
+     - 337.8
+     - 343
+     - 345
+     - 1.413
+
+The requirements expect about two thirds at the average. The 143 cluster words and six
+end-of-frame words give 149 words (0.62), and the model adds about 11 tracklets per frame, which
+brings the fill to 0.669. At 1.5 times the average the output is 0.895 full. At full link load
+the output is the slowest stage, which the burst budget below covers.
+
+Burst backlog and latency
+-------------------------
+
+If the slowest stage handles full-load frames at a fraction ``r`` of the frame rate, the last
+frame of a burst of length ``T`` waits ``T (1/r - 1)``. The output is the slowest stage, with
+``r = 239.06 / 337.8 = 0.708``, so a 10 ms burst ends with a wait of 10 ms x 0.413 = 4.13 ms.
+The 12 ms bound allows ``r`` down to 0.455.
+
+The queue simulation (``model/queue.py``) steps in 0.25 µs. Sector frames are written 1.6 µs
+after their frame period ends, the devices serve writes first at 87.5 M accesses per second and
+give the rest to the matcher reads, each matcher holds one frame in its loop and one loaded,
+runs its loop for the measured cycle count plus 16 cycles (assumed) at 90 MHz, and its output
+FIFO holds 512 words (assumed). The framer drains the FIFOs in frame and sector order at
+119.53 M words per second. Sector frames are drawn from the measured full-load frames for the
+10 ms burst and from the average frames after it. Latency is the start of a frame's output less
+the end of its frame period, plus 2 µs (assumed) for receiving, clustering and the crossings.
+
+.. list-table:: Queue simulation
+   :header-rows: 1
+
+   * - Figure
+     - Model
+     - Bound
+   * - last burst frame latency
+     - 4.138 ms
+     - 12 ms
+   * - largest latency over the run
+     - 4.139 ms
+     - 12 ms
+   * - peak queue occupancy
+     - 43,050 words
+     - 349,525 words
+   * - latency at the average, mean and largest
+     - 4.81 µs and 5.25 µs
+     - 100 µs
+
+The simulation agrees with the formula. The backlog of about 1,490 frames per sector at 29.5
+words each matches the peak occupancy and is an eighth of a queue. After the burst the average
+load leaves 53 words per frame of output spare, so the backlog clears about 19 ms after the
+burst ends.
+
+Tracklets
+---------
+
+A tracklet is counted as found when it lies in the sector of the track's x0 within one strip in
+x0, 1.5 strips in slope and 12 in ``y``. Other tracklets are fakes, and a second tracklet of a
+found track is a duplicate.
+
+.. list-table:: Tracklet efficiency and fake rate, default settings
+   :header-rows: 1
+
+   * - Load
+     - Tracks
+     - Efficiency
+     - Fake rate
+   * - average
+     - 23,871
+     - 0.921
+     - 0.025
+   * - 1.5 times average
+     - 35,576
+     - 0.741
+     - 0.045
+   * - full link load
+     - 48,000
+     - 0.867
+     - 0.386 (0.108 without the strip 0 and 767 clusters)
+
+Tracks are lost where a cluster merges with another one, lies on a dead strip or sits in a run
+that the hybrid dropped. We did not break the losses down by cause. At 1.5 times the average the
+dropped runs grow eightfold and the efficiency falls to 0.74.
+At full link load the clusters on strips 0 and 767 of every hybrid line up in all four layers
+and form a straight track, so each sector reports about 3.6 tracklets on them.
+
+The default ``UV_WINDOW`` of 320 sixteenths covers the largest stereo shift of 256 with margin,
+and ``Y_WINDOW`` of 24 accepts an error of three strips in ``u + v``, well beyond the cluster
+resolution. Wider windows (640 and 64) gave a fake rate of 0.060 at the same efficiency in an
+earlier run of the model, so we keep the narrow ones.
