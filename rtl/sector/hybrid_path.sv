@@ -1,0 +1,128 @@
+// Clusterer and router of one hybrid.
+module hybrid_path
+  import barwing_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // FRAME CHECKER
+  input  logic        header_valid,
+  input  logic        hit_valid,
+  input  logic [9:0]  hit_strip,
+  input  logic [7:0]  hit_height,
+  input  logic        end_valid,
+  input  logic        end_lost,
+  input  logic        aligned,
+  input  logic        frame_error,
+
+  // SLOT AND SETTINGS
+  input  logic        slot_active,
+  input  logic [31:0] slot_number,
+  input  logic        use_new,
+  input  wclk_settings_t   bank_old,
+  input  wclk_settings_t   bank_new,
+  input  logic [11:0][2:0] route_old,
+  input  logic [11:0][2:0] route_new,
+  output logic        old_busy,
+
+  // FRAME DONE
+  output logic        done_valid,
+  output logic [1:0]  done_slot,
+  output logic        done_truncated,
+  output logic        done_dropped,
+
+  // CLOSE
+  input  logic        close,
+  input  logic [31:0] close_frame,
+  input  logic        close_missing,
+
+  // SOURCE READ SIDE
+  output logic        settled,
+  output logic [4:0]  own_count,
+  output logic [8:0]  own_base,
+  input  logic [7:0]  own_pair,
+  output logic [1:0][14:0] own_data,
+  output logic [4:0]  left_count,
+  output logic [8:0]  left_base,
+  input  logic [7:0]  left_pair,
+  output logic [1:0][14:0] left_data,
+  output logic [4:0]  right_count,
+  output logic [8:0]  right_base,
+  input  logic [7:0]  right_pair,
+  output logic [1:0][14:0] right_data
+);
+
+  logic        cluster_valid;
+  logic        cluster_long;
+  logic [13:0] cluster_position;
+  logic        cluster_end;
+  logic        cluster_truncated;
+  logic        cluster_lost;
+  logic [31:0] cluster_tag;
+  logic        cluster_new;
+
+  clusterer clusterer (
+    .clk               (clk),
+    .rst               (rst),
+    .header_valid      (header_valid),
+    .hit_valid         (hit_valid),
+    .hit_strip         (hit_strip),
+    .hit_height        (hit_height),
+    .end_valid         (end_valid),
+    .end_lost          (end_lost),
+    .aligned           (aligned),
+    .frame_error       (frame_error),
+    .slot_active       (slot_active),
+    .slot_number       (slot_number),
+    .use_new           (use_new),
+    .cluster_max_old   (bank_old.cluster_max),
+    .cluster_max_new   (bank_new.cluster_max),
+    .cluster_valid     (cluster_valid),
+    .cluster_long      (cluster_long),
+    .cluster_position  (cluster_position),
+    .cluster_end       (cluster_end),
+    .cluster_truncated (cluster_truncated),
+    .cluster_lost      (cluster_lost),
+    .cluster_tag       (cluster_tag),
+    .cluster_new       (cluster_new),
+    .old_busy          (old_busy)
+  );
+
+  router router (
+    .clk               (clk),
+    .rst               (rst),
+    .cluster_valid     (cluster_valid),
+    .cluster_long      (cluster_long),
+    .cluster_position  (cluster_position),
+    .cluster_end       (cluster_end),
+    .cluster_truncated (cluster_truncated),
+    .cluster_lost      (cluster_lost),
+    .cluster_tag       (cluster_tag),
+    .cluster_new       (cluster_new),
+    .band_old          (bank_old.band),
+    .band_new          (bank_new.band),
+    .route_old         (route_old),
+    .route_new         (route_new),
+    .done_valid        (done_valid),
+    .done_slot         (done_slot),
+    .done_truncated    (done_truncated),
+    .done_dropped      (done_dropped),
+    .close             (close),
+    .close_frame       (close_frame),
+    .close_missing     (close_missing),
+    .settled           (settled),
+    .own_count         (own_count),
+    .own_base          (own_base),
+    .own_pair          (own_pair),
+    .own_data          (own_data),
+    .left_count        (left_count),
+    .left_base         (left_base),
+    .left_pair         (left_pair),
+    .left_data         (left_data),
+    .right_count       (right_count),
+    .right_base        (right_base),
+    .right_pair        (right_pair),
+    .right_data        (right_data)
+  );
+
+endmodule
