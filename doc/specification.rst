@@ -73,6 +73,8 @@ header:
      - idle (comma), at least one per frame
 
 Every chip ID is sent, in order, even when the chip has no strips read out.
+Each 10-bit code group is sent bit ``a`` first, on the links and on the output
+lanes alike.
 Strips of one chip are sent in increasing order. The first data character after
 an end of frame or an idle starts a header.
 
@@ -663,7 +665,8 @@ ignore writes.
      - SOFT_RESET
      - RW
      - ``[0]`` wclk, ``[1]`` wclk_r, ``[2]`` sclk, ``[3]`` mclk; a domain
-       stays in reset while its bit is set
+       stays in reset while its bit is set. Writing 1 to ``[4]`` resets the
+       register clock domain for 16 rclk cycles and the bit reads zero.
    * - 0x0004
      - FRAME
      - R
@@ -752,18 +755,19 @@ device and must be checked against the part chosen for the board.
      - Edge ``k + 1``
      - Edge ``k + 2``
    * - read
-     - address, ce_n low, adsc_n low, gw_n high
-     - (next access may start)
+     - address, ce_n low, adsc_n low
+     - gw_n high (next access may start)
      - data valid tCO after this edge, until tOH after edge ``k + 3``
    * - write
      - address, ce_n low, adsc_n low
      - gw_n low and data driven (setup and hold about this edge)
      -
 
-A new access can start at every edge. The controller drives DQ only for
-write data and turns the bus around with one idle edge between the last read
-data and the first write data. oe_n is low while read data are due and high
-otherwise.
+The device decides between read and write at edge ``k + 1`` from gw_n. A new
+access can start at every edge. The controller drives DQ only for write data
+and turns the bus around with one idle edge between the last read data and
+the first write data, so the first write data edge is at least two edges
+after the last read data edge. oe_n is low exactly while read data are due.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, each time by working
+concrete cases through it. The table keeps every fault that held, its fix and
+the test or run that covers it. Rows marked *open* have no passing cover yet
+and are also listed in the known issues of the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - A right-neighbour copy at 12,288 + 4,100 wraps a 15-bit signed position
+       and reads as a left copy. Strip 0 at +20 beside strip 1 at -8 gives a
+       centroid of -11, and (-10, +10, 0) divides by zero. Two 18-bit records
+       leave no bit for a word type.
+     - high
+     - 17-bit record with a 2-bit origin, weights clamped at zero, centroid
+       clamped to the run, zero-sum runs take their centre strip, bit 35 as
+       word type, header with per-layer counts.
+     - Model tests ``test_link.py`` and ``test_sector.py`` (hybrid edges,
+       zero-sum, far copies), case ``dr1_edges`` at top level, clusterer and
+       sector unit testbenches.
+   * - DR-2
+     - A loop over candidate triples costs 427 cycles at full load, so a
+       10 ms burst waits 13.7 ms against 12 ms.
+     - high
+     - One x pair per cycle with four u and four v candidates in parallel,
+       cost model in the specification, bounds 180 and 320 cycles.
+     - ``make model-figures`` (``runs/model-figures.md``): 12.5 and 18.6
+       cycles, last burst frame 4.14 ms. Full-length Verilator burst run:
+       open.
+   * - DR-3
+     - Two fully wired SRAMs need 142 pins where top and bottom have 99.
+     - medium
+     - 61 wired pins per SRAM, SRAM B on banks 3 and 4, every tie-off listed.
+     - ``make pins-check pins-test pins-smoke``.
+   * - DR-4
+     - Matchers beside multiplier columns that do not exist, since the 85F
+       has three multiplier rows.
+     - medium
+     - Matchers as bands along the rows, two per row.
+     - Out-of-context matcher run (``runs/ooc-matcher.md``), placement
+       picture of the full design.
+   * - DR-5
+     - With hybrid 5 lost, the end-of-frame word cannot tell which sector
+       lost a layer.
+     - medium
+     - 4-bit missing-layer mask and 16-bit frame number in every
+       end-of-frame word.
+     - Case ``lost_links`` at top level, model test of the mask.
+   * - DR-6
+     - Pulling the right cable leaves sectors 3 to 5 without trailers, the
+       in-order framer stops and the merger FIFOs overflow silently within
+       about 300 µs.
+     - high
+     - Free-running frame timer loaded from the majority, slots that close
+       after a skew allowance, missing hybrids flagged.
+     - Cases ``pulled_cable`` and ``lost_links`` at top level, frame timer
+       directed tests in the sector unit testbench.
+   * - DR-7
+     - A 1 s hold fills a queue in about 51 ms, after which frames are lost
+       silently.
+     - high
+     - Overflow runs written as one record, expanded by the framer into one
+       flagged end-of-frame word per frame.
+     - Murphi queue models (``make model``), buffer manager unit testbench,
+       top-level hold test with a reduced queue: open.
+   * - DR-8
+     - A routing table written in mid-frame gives one frame's copies two
+       tables, and matchers thousands of frames behind use new windows.
+     - medium
+     - Double-buffered settings switched at a committed frame number, the
+       same commit list in the model.
+     - Case ``settings_change`` at top level, register bus unit testbench.
+   * - DR-9
+     - Resetting sclk alone while a Gray-pointer FIFO holds 30 words lets the
+       reader see (0 - 30) mod 64 = 34 stale words or splice frames.
+     - high
+     - Reset request and acknowledge per crossing FIFO, the reader discards
+       to the next frame start, the framer reports every skipped frame.
+     - CDC unit testbench, Murphi reset rules, top-level reset of each domain
+       in mid-traffic: open.
+   * - DR-10
+     - One PLL cannot drive both edge clocks.
+     - medium
+     - Four PLLs, one edge clock and CLKDIVF per side, a per-link FIFO from
+       wclk_r.
+     - Full place and route (``runs/``), clock plan in ``doc/clocks.rst``.
+   * - DR-11
+     - The SVT layout leaves 62 characters and 31 pairs, at most 11
+       clusters, not the 34 pairs assumed.
+     - low
+     - Full link load defined from the character map.
+     - Model test ``test_link.py`` (31 pairs, 11 clusters) and the full-load
+       generator.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R2-1
+     - After a wclk reset one early link with a frame number 5 too high
+       loads the timer, and the 23 good links are then flagged lost sync in
+       every frame.
+     - high
+     - Load only when 13 of 24 recent headers agree, fall back to the
+       largest group after 2 ms unlocked, reload when 13 agree on another
+       number for three slots.
+     - Frame timer directed test in the sector unit testbench.
+   * - R2-2
+     - A track whose four clusters lie in the boundary band gives a
+       tracklet in both sectors.
+     - medium
+     - Only an own cluster of layer 0 starts a tracklet.
+     - Model test of the band track, matcher unit testbench.
+   * - R2-3
+     - Software rewrites a bank while matchers 2,200 frames behind still use
+       it.
+     - high
+     - The commit stays busy until every unit has switched, and writes to
+       staged registers or the commit register are refused meanwhile.
+     - Register bus unit testbench.
+   * - R2-4
+     - A wclk reset clears the framer's expected frame numbers, so frames in
+       the cleared FIFOs vanish without an end-of-frame word.
+     - high
+     - Expected frame number and sector kept in registers cleared only by
+       the board reset.
+     - Output framer unit testbench, top-level wclk reset: open.
+   * - R2-5
+     - An outage longer than 131 ms wraps the 16-bit frame number, so 65,536
+       frames get no end-of-frame word.
+     - medium
+     - 32-bit frame numbers inside the board, split over the SRAM header and
+       trailer.
+     - Output framer unit testbench with a gap beyond 65,536 frames.
+   * - R2-6
+     - Overflow runs store only a count, so lost-lock flags and missing
+       masks of the overflowed frames are lost.
+     - medium
+     - Run records carry flags and mask, a new record starts when they
+       change.
+     - Murphi queue models, buffer manager unit testbench.
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S-1
+     - The ULC PLL's dedicated input pair reaches only that PLL, so the
+       plan's reference "over the primary clock network" to the URC PLL
+       cannot come from the same pins.
+     - medium
+     - The ULC PLL sends a 40 MHz copy (CLKOS2) to the other three PLLs.
+     - Place and route of the clock tree (``runs/``).
+   * - S-2
+     - Six clusters per hybrid plus a tracklet per track fills the output to
+       0.78 at the average, against the requirements' two thirds.
+     - low
+     - The model's average load has 2.0 tracks per sector and 5.4 noise
+       clusters per hybrid, which meets both figures.
+     - ``make model-figures``: fill 0.669.

@@ -1,0 +1,298 @@
+// Pipelined 1M x 36 synchronous SRAM with single accesses started by ADSC_n.
+`timescale 1ps/1ps
+
+module tb_sram #(
+  parameter string  NAME      = "sram",
+  parameter longint TCO_PS    = 3100,
+  parameter longint TOH_PS    = 1000,
+  parameter longint TS_PS     = 1400,
+  parameter longint TH_PS     = 400,
+  parameter longint TRACE_PS  = 600,
+  parameter int     MAX_REPORTS = 10
+) (
+  input  wire        clk,
+  input  wire [19:0] addr,
+  inout  wire [35:0] dq,
+  input  wire        ce_n,
+  input  wire        oe_n,
+  input  wire        gw_n,
+  input  wire        adsc_n,
+  input  wire        check_enable
+);
+
+  // Pin times are taken at the FPGA. Both trace delays appear only on read data,
+  // because the clock and the inputs travel the same way.
+  localparam longint VALID_PS = TCO_PS + 2 * TRACE_PS;
+  localparam longint HOLD_PS  = TOH_PS + 2 * TRACE_PS;
+
+  // MEMORY
+`ifdef __ICARUS__
+  logic [35:0] memory [0:1048575];
+  function automatic bit written(input logic [19:0] address);
+    return memory[address] !== 36'bx;
+  endfunction
+`else
+  logic [35:0] memory [int unsigned];
+  function automatic bit written(input logic [19:0] address);
+    return memory.exists(address);
+  endfunction
+`endif
+
+  // COUNTS
+  int reads;
+  int writes;
+  int timing_errors;
+  int protocol_errors;
+  int contention_errors;
+  int unknown_errors;
+  int unwritten_reads;
+  int reports;
+
+  function automatic int errors();
+    return timing_errors + protocol_errors + contention_errors + unknown_errors + unwritten_reads;
+  endfunction
+
+  task automatic report(input string message);
+    if (reports < MAX_REPORTS)
+      $display("tb_top: %s at %0t ps: %s", NAME, $time, message);
+    reports++;
+  endtask
+
+  // INPUTS BEFORE THE EDGE
+  // An input that changes in the time step of an edge is taken at its old value,
+  // as a flop would, whatever order the simulator runs the processes in.
+  logic [19:0] addr_last, addr_before;
+  logic [35:0] dq_last, dq_before;
+  logic [3:0]  control_last, control_before;  // ce_n, oe_n, gw_n, adsc_n
+  longint      addr_changed, dq_changed, control_changed;
+  longint      last_edge;
+  longint      edge_count;
+  longint      read_data_edge;
+  bit          addr_relevant, dq_relevant;
+
+  initial begin
+    reads = 0;
+    writes = 0;
+    timing_errors = 0;
+    protocol_errors = 0;
+    contention_errors = 0;
+    unknown_errors = 0;
+    unwritten_reads = 0;
+    reports = 0;
+    addr_changed = -1;
+    dq_changed = -1;
+    control_changed = -1;
+    last_edge = -1000000;
+    edge_count = 0;
+    read_data_edge = -100;
+    addr_relevant = 0;
+    dq_relevant = 0;
+    addr_last = addr;
+    dq_last = dq;
+    control_last = {ce_n, oe_n, gw_n, adsc_n};
+  end
+
+  always @(addr) begin
+    if ($time != addr_changed) begin
+      addr_before = addr_last;
+      addr_changed = $time;
+      if (check_enable && addr_relevant && $time > last_edge && $time < last_edge + TH_PS) begin
+        timing_errors++;
+        report("address hold");
+      end
+    end
+    addr_last = addr;
+  end
+
+  always @(dq) begin
+    if ($time != dq_changed) begin
+      dq_before = dq_last;
+      dq_changed = $time;
+      if (check_enable && dq_relevant && $time > last_edge && $time < last_edge + TH_PS) begin
+        timing_errors++;
+        report("write data hold");
+      end
+    end
+    dq_last = dq;
+  end
+
+  always @(ce_n or oe_n or gw_n or adsc_n) begin
+    if ($time != control_changed) begin
+      control_before = control_last;
+      control_changed = $time;
+      if (check_enable && $time > last_edge && $time < last_edge + TH_PS &&
+          {ce_n, gw_n, adsc_n} != {control_last[3], control_last[1:0]}) begin
+        timing_errors++;
+        report("control hold");
+      end
+    end
+    control_last = {ce_n, oe_n, gw_n, adsc_n};
+  end
+
+  // OUTPUT DRIVER
+  localparam logic [1:0] DRIVE_OFF     = 2'd0;
+  localparam logic [1:0] DRIVE_INVALID = 2'd1;
+  localparam logic [1:0] DRIVE_VALID   = 2'd2;
+
+  logic [1:0]  drive_state;
+  logic [35:0] drive_data;
+  logic [35:0] drive_value;
+  logic        driving;
+
+`ifdef __ICARUS__
+  assign drive_value = (drive_state == DRIVE_VALID) ? drive_data : 36'bx;
+`else
+  assign drive_value = (drive_state == DRIVE_VALID) ? drive_data : ~drive_data ^ 36'h5_A5A5_A5A5;
+`endif
+  assign driving = !oe_n && drive_state != DRIVE_OFF;
+  assign dq = driving ? drive_value : 36'bz;
+
+  task automatic check_bus();
+    #1;
+    if (check_enable && driving && dq !== drive_value) begin
+      contention_errors++;
+      report("DQ driven from both sides");
+    end
+  endtask
+
+  // ACCESS PIPELINE
+  bit          started;         // access started at the previous edge
+  logic [19:0] started_address;
+  bit          read_decided;    // read data leave at this edge
+  logic [35:0] read_data;
+  bit          data_due;        // read data valid in the cycle before this edge
+
+  initial begin
+    started = 0;
+    read_decided = 0;
+    data_due = 0;
+    drive_state = DRIVE_OFF;
+    drive_data = '0;
+  end
+
+  always @(posedge clk) begin : edge_process
+    logic [19:0] address;
+    logic [35:0] data;
+    logic        ce_low, oe_low, gw_low, adsc_low;
+    bit          leaving;
+    logic [35:0] leaving_data;
+
+    // inputs as they stood before the edge
+    address  = (addr_changed == $time) ? addr_before : addr_last;
+    data     = (dq_changed == $time) ? dq_before : dq_last;
+    {ce_low, oe_low, gw_low, adsc_low} = ~((control_changed == $time) ? control_before
+                                                                      : control_last);
+
+    // setup
+    if (check_enable) begin
+      if (control_changed != $time && control_changed > last_edge && $time - control_changed < TS_PS) begin
+        timing_errors++;
+        report("control setup");
+      end
+      if (adsc_low && addr_changed != $time && addr_changed > last_edge &&
+          $time - addr_changed < TS_PS) begin
+        timing_errors++;
+        report("address setup");
+      end
+      if (^{ce_low, oe_low, gw_low, adsc_low} === 1'bx) begin
+        unknown_errors++;
+        report("control input unknown");
+      end
+    end
+
+    // read data due in the cycle that ends here
+    if (check_enable && data_due && !oe_low) begin
+      protocol_errors++;
+      report("oe_n high while read data are due");
+    end
+    if (check_enable && !data_due && oe_low) begin
+      protocol_errors++;
+      report("oe_n low without read data due");
+    end
+
+    // second edge of the access started at the previous edge
+    leaving = read_decided;
+    leaving_data = read_data;
+    read_decided = 0;
+    dq_relevant = 0;
+    if (started) begin
+      if (gw_low) begin
+        dq_relevant = 1;
+        if (check_enable && dq_changed != $time && dq_changed > last_edge && $time - dq_changed < TS_PS) begin
+          timing_errors++;
+          report("write data setup");
+        end
+        if (check_enable && driving) begin
+          contention_errors++;
+          report("write data while the SRAM drives DQ");
+        end
+        if (check_enable && oe_low) begin
+          protocol_errors++;
+          report("oe_n low at a write data edge");
+        end
+        if (check_enable && edge_count - read_data_edge < 2) begin
+          protocol_errors++;
+          report("no idle edge between read data and write data");
+        end
+        if (check_enable && ^data === 1'bx) begin
+          unknown_errors++;
+          report("write data unknown");
+        end
+        memory[started_address] = data;
+        writes++;
+      end else begin
+        if (check_enable && !written(started_address)) begin
+          unwritten_reads++;
+          report($sformatf("read of unwritten address %05h", started_address));
+        end
+        read_data = written(started_address) ? memory[started_address] : 36'h0_DEAD_BEEF;
+        read_decided = 1;
+        reads++;
+      end
+    end else if (check_enable && gw_low) begin
+      protocol_errors++;
+      report("gw_n low without an access started at the previous edge");
+    end
+
+    // access start
+    started = 0;
+    addr_relevant = 0;
+    if (ce_low && adsc_low) begin
+      started = 1;
+      started_address = address;
+      addr_relevant = 1;
+      if (check_enable && ^address === 1'bx) begin
+        unknown_errors++;
+        report("address unknown");
+      end
+    end
+
+    data_due = leaving;
+    if (leaving) read_data_edge = edge_count;
+    last_edge = $time;
+    edge_count++;
+
+    // output register: old data held for HOLD_PS, new data valid after VALID_PS
+    #(HOLD_PS);
+    drive_state = leaving ? DRIVE_INVALID : DRIVE_OFF;
+    check_bus();
+    #(VALID_PS - HOLD_PS - 1);
+    if (leaving) begin
+      drive_data = leaving_data;
+      drive_state = DRIVE_VALID;
+      check_bus();
+    end
+  end
+
+  // Edges closer than the output timing would be missed by the edge process.
+  longint previous_edge;
+  initial previous_edge = -1000000;
+  always @(posedge clk) begin
+    if (check_enable && $time - previous_edge <= VALID_PS) begin
+      protocol_errors++;
+      report("clock period shorter than the output timing allows");
+    end
+    previous_edge = $time;
+  end
+
+endmodule

@@ -1,0 +1,819 @@
+// Self-checking top-level testbench of the cluster and tracklet former.
+`timescale 1ps/1ps
+
+module tb_top;
+
+  import tb_line_code_pkg::*;
+
+  localparam longint US = 1000000;
+  localparam longint FRAME_PS = 2 * US;
+  localparam int     HYBRIDS = 24;
+  localparam int     LANES = 12;
+  localparam int     MAX_ACTIONS = 8192;
+  localparam int     MAX_EVENTS = 16;
+  localparam logic [31:0] ID_VALUE = 32'h4257_4331;
+
+  localparam logic [15:0] ADDRESS_ID         = 16'h0000;
+  localparam logic [15:0] ADDRESS_STATUS     = 16'h0001;
+  localparam logic [15:0] ADDRESS_SOFT_RESET = 16'h0003;
+  localparam logic [15:0] ADDRESS_LINK       = 16'h0010;
+
+  // BOARD
+  logic        ref_clk;
+  logic        board_rst_n;
+  logic        hold_in;
+  wire  [23:0] link_in;
+  wire  [11:0] lane_out;
+  wire         fwd_clk_out;
+  wire         spi_sck, spi_cs_n, spi_mosi, spi_miso;
+  wire         sram_a_clk, sram_a_ce_n, sram_a_oe_n, sram_a_gw_n, sram_a_adsc_n;
+  wire         sram_b_clk, sram_b_ce_n, sram_b_oe_n, sram_b_gw_n, sram_b_adsc_n;
+  wire  [19:0] sram_a_addr, sram_b_addr;
+  wire  [35:0] sram_a_dq, sram_b_dq;
+  logic        checks_enabled;
+
+  initial begin
+    ref_clk = 1'b0;
+    forever #12500 ref_clk = ~ref_clk;
+  end
+
+  barwing_top
+`ifdef TBTOP_QUEUE_WORDS
+    #(.QUEUE_WORDS(`TBTOP_QUEUE_WORDS))
+`endif
+  dut (
+    .ref_clk      (ref_clk),
+    .link_in      (link_in),
+    .lane_out     (lane_out),
+    .fwd_clk_out  (fwd_clk_out),
+    .hold_in      (hold_in),
+    .sram_a_clk   (sram_a_clk),
+    .sram_a_addr  (sram_a_addr),
+    .sram_a_dq    (sram_a_dq),
+    .sram_a_ce_n  (sram_a_ce_n),
+    .sram_a_oe_n  (sram_a_oe_n),
+    .sram_a_gw_n  (sram_a_gw_n),
+    .sram_a_adsc_n(sram_a_adsc_n),
+    .sram_b_clk   (sram_b_clk),
+    .sram_b_addr  (sram_b_addr),
+    .sram_b_dq    (sram_b_dq),
+    .sram_b_ce_n  (sram_b_ce_n),
+    .sram_b_oe_n  (sram_b_oe_n),
+    .sram_b_gw_n  (sram_b_gw_n),
+    .sram_b_adsc_n(sram_b_adsc_n),
+    .spi_sck      (spi_sck),
+    .spi_cs_n     (spi_cs_n),
+    .spi_mosi     (spi_mosi),
+    .spi_miso     (spi_miso),
+    .board_rst_n  (board_rst_n)
+  );
+
+  tb_link_source links (.link(link_in));
+
+  tb_spi_master spi (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+
+  tb_lane_receiver receiver (.lane(lane_out), .fwd_clk(fwd_clk_out), .hold(hold_in));
+
+  tb_sram #(.NAME("sram_a")) sram_a (
+    .clk(sram_a_clk), .addr(sram_a_addr), .dq(sram_a_dq), .ce_n(sram_a_ce_n),
+    .oe_n(sram_a_oe_n), .gw_n(sram_a_gw_n), .adsc_n(sram_a_adsc_n),
+    .check_enable(checks_enabled));
+
+  tb_sram #(.NAME("sram_b")) sram_b (
+    .clk(sram_b_clk), .addr(sram_b_addr), .dq(sram_b_dq), .ce_n(sram_b_ce_n),
+    .oe_n(sram_b_oe_n), .gw_n(sram_b_gw_n), .adsc_n(sram_b_adsc_n),
+    .check_enable(checks_enabled));
+
+  // CHECK RESULTS
+  int passed;
+  int failed;
+
+  task automatic check(input string name, input bit pass, input string detail);
+    $display("tb_top: check %-12s %s  %s", name, pass ? "PASS" : "FAIL", detail);
+    if (pass) passed++;
+    else failed++;
+  endtask
+
+  // RUN OPTIONS
+  string  case_directory;
+  int     seed;
+  longint reset_ps;
+  longint settle_ps;
+  int     idle_frames;
+  longint frame0_ps;
+  longint timeout_ps;
+  longint stop_ps;
+  longint drain_ps;
+  longint window_before_ps;
+  longint window_after_ps;
+  real    wander_ps;
+  real    wander_rate;
+  real    offset_max_ps;
+
+  // Random figures that do not depend on the simulator.
+  int unsigned random_state;
+  function automatic int unsigned next_random();
+    random_state = random_state * 32'd1664525 + 32'd1013904223;
+    return random_state >> 8;
+  endfunction
+
+  function automatic longint microseconds(input real value);
+    return longint'(value * 1.0e6);
+  endfunction
+
+  // CASE FILES
+  int          frames;
+  int          first_output_frame;
+  bit          exact;
+  int          case_errors;
+  logic [31:0] expected [];
+  int          expected_count;
+  int          expected_groups;
+  int          group_end [];  // index of the end-of-frame word of each expected group
+
+  // settings and SPI actions, ordered by time
+  longint      action_time [MAX_ACTIONS];
+  int          action_kind [MAX_ACTIONS];
+  logic [15:0] action_address [MAX_ACTIONS];
+  logic [31:0] action_value [MAX_ACTIONS];
+  int          action_count;
+  int          settings_count;
+
+  localparam int ACTION_WRITE       = 0;
+  localparam int ACTION_RESET_START = 1;
+  localparam int ACTION_RESET_END   = 2;
+  localparam int ACTION_READ_LINK   = 3;
+
+  // Inserts behind every action of the same or an earlier time.
+  task automatic add_action(input longint at, input int kind, input logic [15:0] address,
+                            input logic [31:0] value);
+    int position;
+    if (action_count >= MAX_ACTIONS) begin
+      $display("tb_top: more than %0d SPI actions", MAX_ACTIONS);
+      case_errors++;
+      return;
+    end
+    position = action_count;
+    while (position > 0 && action_time[position - 1] > at) begin
+      action_time[position]    = action_time[position - 1];
+      action_kind[position]    = action_kind[position - 1];
+      action_address[position] = action_address[position - 1];
+      action_value[position]   = action_value[position - 1];
+      position--;
+    end
+    action_time[position]    = at;
+    action_kind[position]    = kind;
+    action_address[position] = address;
+    action_value[position]   = value;
+    action_count++;
+  endtask
+
+  task automatic read_text(input string path, output string text);
+    int    file;
+    string line;
+    text = "";
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("tb_top: cannot open %s", path);
+      case_errors++;
+      return;
+    end
+    while ($fgets(line, file) > 0) text = {text, line};
+    $fclose(file);
+  endtask
+
+  // Value after "key": in a flat JSON object, -1 when absent.
+  function automatic int json_value(input string text, input string key);
+    string quoted;
+    int    position;
+    int    value;
+    quoted = {"\"", key, "\""};
+    for (int i = 0; i + quoted.len() <= text.len(); i++)
+      if (text.substr(i, i + quoted.len() - 1) == quoted) begin
+        position = i + quoted.len();
+        while (position < text.len() && (text[position] == ":" || text[position] == " "))
+          position++;
+        if (text.substr(position, position + 3) == "true") return 1;
+        if (text.substr(position, position + 4) == "false") return 0;
+        if ($sscanf(text.substr(position, text.len() - 1), "%d", value) == 1) return value;
+        return -1;
+      end
+    return -1;
+  endfunction
+
+  task automatic load_meta();
+    string text;
+    read_text({case_directory, "/meta.json"}, text);
+    frames = json_value(text, "frames");
+    first_output_frame = json_value(text, "first_output_frame");
+    exact = json_value(text, "exact") != 0;
+    if (frames <= 0) begin
+      $display("tb_top: meta.json gives no frame count");
+      case_errors++;
+      frames = 0;
+    end
+  endtask
+
+  // Kept static because Icarus fails on the size of an automatic queue.
+  logic [31:0] words [$];
+  int          ends [$];
+
+  task automatic load_expected();
+    int          file;
+    string       line;
+    logic [31:0] word;
+    file = $fopen({case_directory, "/expected.txt"}, "r");
+    if (file == 0) begin
+      $display("tb_top: cannot open %s/expected.txt", case_directory);
+      case_errors++;
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() < 2 || line[0] == "#") continue;
+      if ($sscanf(line, "%h", word) != 1) begin
+        $display("tb_top: expected.txt: unreadable word after %0d words", words.size());
+        case_errors++;
+        continue;
+      end
+      if (word[31:30] == 2'b11) ends.push_back(words.size());
+      words.push_back(word);
+    end
+    $fclose(file);
+    expected_count = words.size();
+    expected = new[expected_count];
+    foreach (words[i]) expected[i] = words[i];
+    expected_groups = ends.size();
+    group_end = new[expected_groups];
+    foreach (ends[i]) group_end[i] = ends[i];
+    if (expected_groups == 0 || ends[expected_groups - 1] != expected_count - 1) begin
+      $display("tb_top: expected.txt does not end with an end-of-frame word");
+      case_errors++;
+    end
+  endtask
+
+  // Consecutive writes of one frame to rising addresses go out as one burst.
+  task automatic load_settings();
+    int          file;
+    string       line;
+    string       verb;
+    int          frame_index;
+    logic [31:0] address;
+    logic [31:0] value;
+    int          line_number;
+    file = $fopen({case_directory, "/settings.txt"}, "r");
+    if (file == 0) begin
+      $display("tb_top: cannot open %s/settings.txt", case_directory);
+      case_errors++;
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      if (line.len() < 2 || line[0] == "#") continue;
+      if ($sscanf(line, "%d %s %h %h", frame_index, verb, address, value) != 4 ||
+          verb != "write" || address > 32'hFFFF) begin
+        $display("tb_top: settings.txt line %0d unreadable", line_number);
+        case_errors++;
+        continue;
+      end
+      add_action(frame0_ps + frame_index * FRAME_PS, ACTION_WRITE, address[15:0], value);
+      settings_count++;
+    end
+    $fclose(file);
+  endtask
+
+  // DIRECTED EVENTS
+  // +soft_reset=<domain>@<start us>[:<length us>], +hold=<start us>:<length us>[:long],
+  // +drift_out=<link>@<start us>:<ps per us>:<total ps>; lists are comma-separated.
+  longint window_start [MAX_EVENTS];
+  longint window_end [MAX_EVENTS];
+  int     windows;
+  longint hold_start [MAX_EVENTS];
+  longint hold_length [MAX_EVENTS];
+  int     holds;
+  int     soft_resets;
+  int     soft_reset_bits;
+
+  function automatic int domain_bit(input string name);
+    if (name == "wclk")   return 0;
+    if (name == "wclk_r") return 1;
+    if (name == "sclk")   return 2;
+    if (name == "mclk")   return 3;
+    return -1;
+  endfunction
+
+  task automatic next_item(inout string list, output string item);
+    int position;
+    position = 0;
+    while (position < list.len() && list[position] != ",") position++;
+    item = "";
+    if (position > 0) item = list.substr(0, position - 1);
+    if (position + 1 < list.len()) list = list.substr(position + 1, list.len() - 1);
+    else list = "";
+  endtask
+
+  task automatic split_at(input string text, input byte separator, output string head,
+                          output string tail);
+    int position;
+    position = 0;
+    while (position < text.len() && text[position] != separator) position++;
+    head = "";
+    tail = "";
+    if (position > 0) head = text.substr(0, position - 1);
+    if (position + 1 < text.len()) tail = text.substr(position + 1, text.len() - 1);
+  endtask
+
+  task automatic add_window(input longint first, input longint last);
+    if (windows >= MAX_EVENTS) begin
+      case_errors++;
+      return;
+    end
+    window_start[windows] = first - window_before_ps;
+    window_end[windows] = last + window_after_ps;
+    windows++;
+  endtask
+
+  task automatic load_events();
+    string list, item, head, tail;
+    real   start_us, length_us, rate;
+    int    domain, link, count;
+    real   total;
+
+    if ($value$plusargs("soft_reset=%s", list))
+      while (list != "") begin
+        next_item(list, item);
+        split_at(item, "@", head, tail);
+        domain = domain_bit(head);
+        length_us = 4.0;
+        count = $sscanf(tail, "%f:%f", start_us, length_us);
+        if (domain < 0 || count < 1) begin
+          $display("tb_top: +soft_reset item %s unreadable", item);
+          case_errors++;
+          continue;
+        end
+        add_action(microseconds(start_us), ACTION_RESET_START, ADDRESS_SOFT_RESET,
+                   32'(1 << domain));
+        add_action(microseconds(start_us + length_us), ACTION_RESET_END, ADDRESS_SOFT_RESET, 0);
+        add_window(microseconds(start_us), microseconds(start_us + length_us));
+        soft_resets++;
+        soft_reset_bits |= 1 << domain;
+      end
+
+    if ($value$plusargs("hold=%s", list))
+      while (list != "") begin
+        next_item(list, item);
+        split_at(item, ":", head, tail);
+        count = $sscanf(head, "%f", start_us) + $sscanf(tail, "%f", length_us);
+        if (count != 2 || holds >= MAX_EVENTS) begin
+          $display("tb_top: +hold item %s unreadable", item);
+          case_errors++;
+          continue;
+        end
+        hold_start[holds] = microseconds(start_us);
+        hold_length[holds] = microseconds(length_us);
+        holds++;
+        split_at(tail, ":", head, tail);
+        if (tail == "long") add_window(microseconds(start_us), microseconds(start_us + length_us));
+      end
+
+    if ($value$plusargs("drift_out=%s", list)) begin
+      split_at(list, "@", head, tail);
+      count = $sscanf(head, "%d", link) + $sscanf(tail, "%f:%f:%f", start_us, rate, total);
+      if (count != 4 || link < 0 || link >= HYBRIDS || rate == 0.0) begin
+        $display("tb_top: +drift_out %s unreadable", list);
+        case_errors++;
+      end else begin
+        links.drift_link = link;
+        links.drift_start_ps = real'(microseconds(start_us));
+        links.drift_rate = rate;
+        links.drift_total_ps = total;
+        add_window(microseconds(start_us),
+                   microseconds(start_us + total / ((rate > 0.0) ? rate : -rate)));
+        add_action(microseconds(start_us), ACTION_READ_LINK, ADDRESS_LINK + 16'(link), 0);
+      end
+    end
+  endtask
+
+  // SETUP
+  initial begin
+    passed = 0;
+    failed = 0;
+    case_errors = 0;
+    action_count = 0;
+    settings_count = 0;
+    windows = 0;
+    holds = 0;
+    soft_resets = 0;
+    soft_reset_bits = 0;
+    expected_count = 0;
+    expected_groups = 0;
+    checks_enabled = 1'b0;
+    hold_in = 1'b0;
+    board_rst_n = 1'b0;
+
+    if (!$value$plusargs("case=%s", case_directory)) case_directory = "";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = seed;
+    reset_ps = microseconds(1.0);
+    if (!$value$plusargs("settle_us=%d", settle_ps)) settle_ps = 20;
+    settle_ps *= US;
+    if (!$value$plusargs("idle_frames=%d", idle_frames)) idle_frames = 30;
+    frame0_ps = reset_ps + settle_ps + idle_frames * FRAME_PS;
+    if (!$value$plusargs("window_before_us=%d", window_before_ps)) window_before_ps = 100;
+    window_before_ps *= US;
+    if (!$value$plusargs("window_after_us=%d", window_after_ps)) window_after_ps = 100;
+    window_after_ps *= US;
+    if (!$value$plusargs("drain_us=%d", drain_ps)) drain_ps = 5;
+    drain_ps *= US;
+    if (!$value$plusargs("stop_us=%d", stop_ps)) stop_ps = 0;
+    stop_ps *= US;
+    if (!$value$plusargs("wander_ps=%f", wander_ps)) wander_ps = 150.0;
+    if (!$value$plusargs("wander_rate=%f", wander_rate)) wander_rate = 5.0;
+    if (!$value$plusargs("offset_ps=%f", offset_max_ps)) offset_max_ps = 100000.0;
+
+    // case
+    if (case_directory == "") begin
+      $display("tb_top: no +case=<directory>");
+      case_errors++;
+    end else begin
+      load_meta();
+      links.load({case_directory, "/links.txt"}, frames);
+      load_expected();
+      load_settings();
+    end
+    load_events();
+    case_errors += links.load_errors;
+
+    // link phases
+    links.frame0_character = frame0_ps / CHARACTER_PS;
+    for (int l = 0; l < HYBRIDS; l++) begin
+      links.offset_ps[l] = offset_max_ps * real'(next_random() % 10000) / 10000.0;
+      links.wander_amplitude_ps[l] = wander_ps;
+      links.wander_rate[l] = wander_rate * real'(1 + next_random() % 100) / 100.0;
+      links.wander_start_ps[l] = 4.0 * wander_ps * real'(next_random() % 1000) / 1000.0;
+    end
+
+    if (!$value$plusargs("timeout_us=%d", timeout_ps)) begin
+      timeout_ps = frame0_ps + (frames + 50) * FRAME_PS + 200 * US;
+      for (int i = 0; i < holds; i++) timeout_ps += hold_length[i];
+      timeout_ps += soft_resets * 100 * US;
+    end else timeout_ps *= US;
+
+    $display("tb_top: case %s, %0d frames, %0d expected words in %0d frames", case_directory,
+             frames, expected_count, expected_groups);
+    if (exact && windows == 0) $display("tb_top: exact comparison");
+    else $display("tb_top: structural comparison with %0d event windows", windows);
+    $display("tb_top: frame 0 at %0d us, frame number %0d, timeout %0d us", frame0_ps / US,
+             links.first_frame_number, timeout_ps / US);
+
+    links.running = 1;
+    #(reset_ps);
+    board_rst_n = 1'b1;
+    #(settle_ps);
+    checks_enabled = 1'b1;
+  end
+
+  // HOLD GENERATOR
+  initial begin
+    #1;
+    for (int i = 0; i < holds; i++) begin
+      if (hold_start[i] > $time) #(hold_start[i] - $time);
+      hold_in = 1'b1;
+      #(hold_length[i]);
+      hold_in = 1'b0;
+    end
+  end
+
+  // UNKNOWN CONTROL OUTPUTS
+`ifdef __ICARUS__
+  int unknown_outputs;
+  initial unknown_outputs = 0;
+  always @(lane_out or fwd_clk_out or sram_a_ce_n or sram_a_oe_n or sram_a_gw_n or
+           sram_a_adsc_n or sram_b_ce_n or sram_b_oe_n or sram_b_gw_n or sram_b_adsc_n or
+           sram_a_clk or sram_b_clk or spi_miso or checks_enabled)
+    if (checks_enabled &&
+        (^{lane_out, fwd_clk_out, sram_a_clk, sram_b_clk} === 1'bx ||
+         ^{sram_a_ce_n, sram_a_oe_n, sram_a_gw_n, sram_a_adsc_n} === 1'bx ||
+         ^{sram_b_ce_n, sram_b_oe_n, sram_b_gw_n, sram_b_adsc_n} === 1'bx ||
+         spi_miso === 1'bx)) begin
+      if (unknown_outputs < 10)
+        $display("tb_top: unknown control output at %0t ps: lanes %b fwd %b sram_a %b sram_b %b miso %b",
+                 $time, lane_out, fwd_clk_out,
+                 {sram_a_clk, sram_a_ce_n, sram_a_oe_n, sram_a_gw_n, sram_a_adsc_n},
+                 {sram_b_clk, sram_b_ce_n, sram_b_oe_n, sram_b_gw_n, sram_b_adsc_n}, spi_miso);
+      unknown_outputs++;
+    end
+`endif
+
+  // SPI SEQUENCER
+  logic [31:0] id_read;
+  bit          id_done;
+  int          soft_reset_mismatches;
+  longint      late_settings_ps;
+  bit          actions_done;
+  bit          run_complete;
+  bit          final_status_done;
+  logic [31:0] final_status;
+  logic [31:0] drift_link_status;
+  logic [31:0] drift_link_before;
+
+  initial begin
+    int count;
+    logic [31:0] readback;
+
+    id_done = 0;
+    actions_done = 0;
+    final_status_done = 0;
+    soft_reset_mismatches = 0;
+    drift_link_before = 0;
+    drift_link_status = 0;
+    final_status = 0;
+    late_settings_ps = 0;
+    #(reset_ps + settle_ps);
+    spi.read(ADDRESS_ID, id_read);
+    id_done = 1;
+
+    for (int i = 0; i < action_count; i += count) begin
+      while (action_time[i] > $time && !run_complete)
+        #((action_time[i] - $time < 100000) ? action_time[i] - $time : 100000);
+      if (run_complete) break;
+      count = 1;
+      if (action_kind[i] == ACTION_READ_LINK) begin
+        spi.read(action_address[i], drift_link_before);
+        continue;
+      end
+      if (action_kind[i] == ACTION_WRITE && $time - action_time[i] > late_settings_ps)
+        late_settings_ps = $time - action_time[i];
+      count = 1;
+      spi.burst[0] = action_value[i];
+      while (i + count < action_count && action_kind[i + count] == ACTION_WRITE &&
+             action_kind[i] == ACTION_WRITE && action_time[i + count] == action_time[i] &&
+             action_address[i + count] == action_address[i] + 16'(count)) begin
+        spi.burst[count] = action_value[i + count];
+        count++;
+      end
+      spi.write_burst(action_address[i], count);
+
+      // first access after the reset ends
+      if (action_kind[i] == ACTION_RESET_START || action_kind[i] == ACTION_RESET_END) begin
+        $display("tb_top: SOFT_RESET written with %h at %0d ns", action_value[i], $time / 1000);
+        spi.read(ADDRESS_SOFT_RESET, readback);
+        if (readback !== action_value[i]) begin
+          soft_reset_mismatches++;
+          $display("tb_top: SOFT_RESET reads %h after writing %h", readback, action_value[i]);
+        end
+      end
+    end
+    actions_done = 1;
+
+    wait (run_complete);
+    if (stop_ps == 0) begin
+      spi.read(ADDRESS_STATUS, final_status);
+      if (links.drift_link >= 0)
+        spi.read(ADDRESS_LINK + 16'(links.drift_link), drift_link_status);
+    end
+    final_status_done = 1;
+  end
+
+  // OUTPUT COMPARISON
+  // Received words are cut into sector frames at each end-of-frame word.
+  int          taken;           // receiver words consumed
+  int          group_first;     // first receiver word of the open group
+  int          groups;          // groups compared
+  int          leading_groups;
+  int          trailing_groups;
+  int          matched_groups;
+  int          excused_groups;
+  int          mismatched_groups;
+  int          order_errors;
+  int          content_errors;
+  logic [15:0] next_frame;
+  logic [2:0]  next_sector;
+  longint      mismatch_time;
+  bit          comparing;
+
+  function automatic longint frame_time(input logic [15:0] frame);
+    return frame0_ps + longint'($signed(frame - links.first_frame_number)) * FRAME_PS;
+  endfunction
+
+  function automatic bit in_window(input logic [15:0] frame);
+    for (int i = 0; i < windows; i++)
+      if (frame_time(frame) + FRAME_PS > window_start[i] && frame_time(frame) < window_end[i])
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic show_mismatch(input int group, input int first, input int last);
+    int          expected_first;
+    logic [31:0] eof;
+    string       expected_text;
+    string       received_text;
+    expected_first = (group == 0) ? 0 : group_end[group - 1] + 1;
+    eof = expected[group_end[group]];
+    $display("tb_top: first mismatch in sector frame %0d (frame %0d, sector %0d), received at %0t ps",
+             group, eof[15:0], eof[29:27], receiver.word_times[last]);
+    for (int i = 0; i < 12; i++)
+      if (expected_first + i <= group_end[group] || first + i <= last) begin
+        expected_text = "--------";
+        received_text = "--------";
+        if (expected_first + i <= group_end[group])
+          expected_text = $sformatf("%h", expected[expected_first + i]);
+        if (first + i <= last) received_text = $sformatf("%h", receiver.words[first + i]);
+        $display("tb_top:   word %2d  expected %s  received %s", i, expected_text, received_text);
+      end
+  endtask
+
+  task automatic take_group(input int first, input int last);
+    logic [31:0] eof;
+    logic [31:0] first_eof;
+    logic [31:0] word;
+    logic [15:0] frame;
+    logic [2:0]  sector;
+    int          expected_first;
+    bit          same;
+
+    eof = receiver.words[last];
+    frame = eof[15:0];
+    sector = eof[29:27];
+
+    // frames before the first expected one
+    if (!comparing) begin
+      first_eof = (expected_groups > 0) ? expected[group_end[0]] : eof;
+      if ($signed(frame - first_eof[15:0]) < 0) begin
+        leading_groups++;
+        return;
+      end
+      comparing = 1;
+      next_frame = first_eof[15:0];
+      next_sector = 0;
+    end
+
+    // sequence of sector frames
+    if (frame != next_frame || sector != next_sector) begin
+      if (order_errors < 10)
+        $display("tb_top: sector frame %0d.%0d received where %0d.%0d was due", frame, sector,
+                 next_frame, next_sector);
+      order_errors++;
+    end
+    next_sector = (sector == 5) ? 3'd0 : sector + 3'd1;
+    next_frame = (sector == 5) ? frame + 16'd1 : frame;
+    for (int i = first; i < last; i++) begin
+      word = receiver.words[i];
+      if (word[31:30] == 2'b10 || (word[31:30] == 2'b00 && word[29:27] != sector)) begin
+        if (content_errors < 10)
+          $display("tb_top: word %h does not belong to sector frame %0d.%0d", word, frame,
+                   sector);
+        content_errors++;
+      end
+    end
+
+    if (groups >= expected_groups) begin
+      trailing_groups++;
+      return;
+    end
+
+    // against the model
+    expected_first = (groups == 0) ? 0 : group_end[groups - 1] + 1;
+    same = (last - first) == (group_end[groups] - expected_first);
+    for (int i = 0; same && first + i <= last; i++)
+      same = receiver.words[first + i] == expected[expected_first + i];
+    if (same) matched_groups++;
+    else if ((!exact || windows > 0) && in_window(frame) && eof[24:22] != 3'b000) excused_groups++;
+    else begin
+      if (mismatched_groups == 0) begin
+        show_mismatch(groups, first, last);
+        mismatch_time = $time;
+      end
+      mismatched_groups++;
+    end
+    groups++;
+  endtask
+
+  initial begin
+    logic [31:0] word;
+    taken = 0;
+    group_first = 0;
+    groups = 0;
+    leading_groups = 0;
+    trailing_groups = 0;
+    matched_groups = 0;
+    excused_groups = 0;
+    mismatched_groups = 0;
+    order_errors = 0;
+    content_errors = 0;
+    comparing = 0;
+    mismatch_time = 0;
+    run_complete = 0;
+
+    #(reset_ps);
+    forever begin
+      #(US);
+      while (taken < receiver.words.size()) begin
+        word = receiver.words[taken];
+        if (word[31:30] == 2'b11) begin
+          take_group(group_first, taken);
+          group_first = taken + 1;
+        end
+        taken++;
+      end
+      if ((stop_ps > 0 && $time >= stop_ps) || $time >= timeout_ps ||
+          (groups >= expected_groups && expected_groups > 0 && actions_done) ||
+          (mismatched_groups > 0 && $time > mismatch_time + 20 * US))
+        break;
+    end
+    #(drain_ps);
+    run_complete = 1;
+  end
+
+  // SUMMARY
+  initial begin
+    bit    short_run;
+    bit    structural;
+    string text;
+
+    wait (run_complete);
+    wait (final_status_done);
+    short_run = stop_ps > 0;
+    structural = !exact || windows > 0;
+
+    check("line_code", self_test() == 0, "encoder against known groups and code rules");
+    check("case_files", case_errors == 0 && frames > 0 && links.lines_read > 0 &&
+          expected_groups > 0,
+          $sformatf("%0d link lines, %0d settings, %0d expected words, %0d errors",
+                    links.lines_read, settings_count, expected_count, case_errors));
+    check("spi_id", id_done && id_read === ID_VALUE && spi.miso_errors == 0,
+          $sformatf("ID %h, %0d unknown MISO bits", id_read, spi.miso_errors));
+    check("lanes", receiver.errors() == 0 && receiver.align_periods > 1,
+          $sformatf("%0d periods, %0d with words, %0d alignment periods, %0d code, %0d disparity, %0d comma, %0d format, %0d alignment errors",
+                    receiver.periods, receiver.word_periods, receiver.align_periods,
+                    receiver.code_errors, receiver.disparity_errors, receiver.comma_errors,
+                    receiver.format_errors, receiver.align_errors));
+    check("sram_a", sram_a.errors() == 0 && (short_run || (sram_a.writes > 0 && sram_a.reads > 0)),
+          $sformatf("%0d writes, %0d reads, %0d timing, %0d protocol, %0d contention, %0d unknown, %0d unwritten",
+                    sram_a.writes, sram_a.reads, sram_a.timing_errors, sram_a.protocol_errors,
+                    sram_a.contention_errors, sram_a.unknown_errors, sram_a.unwritten_reads));
+    check("sram_b", sram_b.errors() == 0 && (short_run || (sram_b.writes > 0 && sram_b.reads > 0)),
+          $sformatf("%0d writes, %0d reads, %0d timing, %0d protocol, %0d contention, %0d unknown, %0d unwritten",
+                    sram_b.writes, sram_b.reads, sram_b.timing_errors, sram_b.protocol_errors,
+                    sram_b.contention_errors, sram_b.unknown_errors, sram_b.unwritten_reads));
+`ifdef __ICARUS__
+    check("reset_x", unknown_outputs == 0,
+          $sformatf("%0d unknown control outputs after %0d us", unknown_outputs,
+                    (reset_ps + settle_ps) / US));
+`endif
+
+    if (short_run) begin
+      $display("tb_top: run stopped at %0d us, output and status checks not run", stop_ps / US);
+    end else begin
+      check("status", final_status[0] && !final_status[1] && !final_status[2] &&
+            !final_status[3] && final_status[7:4] == 4'hF,
+            $sformatf("STATUS %h (locked, not busy, no refused or late commit, four PLLs locked)",
+                      final_status));
+      check("settings", actions_done,
+            $sformatf("%0d writes done, at most %0d us after their frame", settings_count,
+                      late_settings_ps / US));
+      check("completion", groups >= expected_groups && expected_groups > 0,
+            $sformatf("%0d of %0d sector frames received, %0d before and %0d after them",
+                      groups, expected_groups, leading_groups, trailing_groups));
+      check("frame_order", order_errors == 0 && content_errors == 0,
+            $sformatf("%0d sequence and %0d content errors", order_errors, content_errors));
+      if (exact && windows == 0)
+        text = $sformatf("%0d sector frames equal, %0d differ", matched_groups, mismatched_groups);
+      else
+        text = $sformatf("%0d sector frames equal, %0d flagged inside the event windows, %0d differ",
+                         matched_groups, excused_groups, mismatched_groups);
+      check("words", mismatched_groups == 0 && matched_groups > 0, text);
+      if (holds > 0)
+        check("hold", receiver.hold_errors == 0 && receiver.hold_rises == holds,
+              $sformatf("%0d holds, at most %0d word periods after a rise, resume within %0d ns",
+                        receiver.hold_rises, receiver.hold_word_periods_max,
+                        receiver.hold_resume_max_ps / 1000));
+      if (soft_resets > 0)
+        check("soft_reset", soft_reset_mismatches == 0,
+              $sformatf("%0d resets of domains %b, SOFT_RESET read back after each write",
+                        soft_resets, 4'(soft_reset_bits)));
+      if (links.drift_link >= 0)
+        check("drift_out", drift_link_status[0] &&
+            drift_link_status[23:16] > drift_link_before[23:16],
+            $sformatf("link %0d LINK_STATUS %h before the drift, %h at the end", links.drift_link,
+                      drift_link_before, drift_link_status));
+    end
+
+    $display("tb_top: %0d passed, %0d failed", passed, failed);
+    if (failed > 0) $fatal(1);
+    $finish;
+  end
+
+  // progress
+  initial begin
+    longint step;
+    if (!$value$plusargs("progress_us=%d", step)) step = 0;
+    if (step > 0)
+      forever begin
+        #(step * US);
+        $display("tb_top: %0d us, %0d words, %0d sector frames compared", $time / US,
+                 receiver.words.size(), groups);
+      end
+  end
+
+endmodule

@@ -1,0 +1,75 @@
+# Top-level testbench
+
+The testbench drives `barwing_top` with the ECP5 primitive models of `tb/prims/` and checks it at its pins only. It was written from the specification, not from the RTL, so its 8b/10b encoder and decoder, SPI master and SRAM model are its own.
+
+| File | Contents |
+|---|---|
+| `tb_top.sv` | case loading, board clock and reset, SPI sequencer, hold generator, comparison and summary |
+| `tb_link_source.sv` | 24 link transmitters |
+| `tb_lane_receiver.sv` | receiver of the 12 output lanes and the hold response check |
+| `tb_sram.sv` | pipelined 1M x 36 SRAM model, two instances |
+| `tb_spi_master.sv` | SPI master, mode 0, 5 MHz |
+| `tb_line_code_pkg.sv` | 8b/10b encoder, decode table rows and self test |
+
+## Running
+
+```
+make tbtop-build                      # Verilator 5, --binary --timing -O2
+make tbtop-run CASE=<name>            # tests/cases/<name>, log in build/tbtop/run/<name>.log
+make tbtop-run CASE=<name> TBTOP_ARGS="+hold=150:3 +soft_reset=sclk@200:4"
+make tbtop-icarus CASE=<name>         # four-state run, stops at 40 us by default
+```
+
+Every run ends with the line `tb_top: N passed, M failed`. The make targets fail when the simulator returns an error or when that line is missing or shows a failure. The design files come from `rtl/files.f` and `tb/prims/`. `TBTOP_DUT` replaces them and `TBTOP_DEFINES` passes defines.
+
+## Case format
+
+A case directory holds `links.txt`, `settings.txt`, `expected.txt` and `meta.json`, as written by the model. A line of `links.txt` is `<frame index> <hybrid> <80 tokens>` with tokens `Dhh`, `Khh` or `E`, or `<frame index> <hybrid> OFF`. A line of `settings.txt` is `<frame index> write <hex address> <hex value>`. `expected.txt` has one output word per line in hexadecimal. `meta.json` gives `frames`, `first_output_frame` and `exact`.
+
+## Stimulus
+
+- Board reset is released at 1 µs. The links send K28.5 from time 0, and frame index 0 starts after a settle time of 20 µs and 30 idle frames (81 µs), which leaves the receivers the specification's 50 µs to align.
+- Each link sends 80 characters per 2 µs frame at 2,500 ps per bit, first bit `a` of each code group. A frame index without a line in `links.txt` sends idles. `E` sends the code group 0011110001, which is in neither disparity column and forms no comma beside data, K28.5 or K28.6. `OFF` holds the line low for the frame.
+- The links share the 40 MHz reference. Each has a fixed offset of up to four characters and a triangular phase wander of ±150 ps at up to 5 ps/µs (`+offset_ps`, `+wander_ps`, `+wander_rate`, `+seed`).
+- Settings are written at the start of their frame index over SPI. Writes of one frame to consecutive addresses go out as one burst. A write costs 11.2 µs at 5 MHz, so later actions can slip, and the log reports the largest slip.
+
+## Checks
+
+| Check | Passes when |
+|---|---|
+| `line_code` | the encoder gives the known code groups, every code has legal disparity, runs of at most five and commas only in K28.1, K28.5 and K28.7 |
+| `case_files` | all case files parse, with at least one link line and one expected sector frame |
+| `spi_id` | the ID register reads 0x42574331 and MISO is never unknown when sampled |
+| `lanes` | no code, disparity, comma, slot or lane alignment error; alignment periods exactly 256 periods apart on all 12 lanes; no word after an empty slot |
+| `sram_a`, `sram_b` | no setup or hold violation, no access protocol error, no bus contention, no unknown control, address or write data, no read of an unwritten word, and both reads and writes seen |
+| `status` | STATUS at the end shows the timer locked, commit not busy, no refused or late commit and all four PLLs locked |
+| `settings` | every settings write was sent |
+| `completion` | every expected sector frame was received before the time-out |
+| `frame_order` | sector frames arrive in frame order and sector order 0 to 5, without gaps, and every cluster word carries its frame's sector |
+| `words` | every received sector frame equals the expected one (see below) |
+| `hold` | at most eight character periods carry words after each rise of hold |
+| `soft_reset` | SOFT_RESET reads back what was written, read as the first access after each write |
+| `drift_out` | the drifted link counts more realignments at the end than before the drift, and is aligned |
+| `reset_x` | (Icarus only) no lane, forwarded clock, SRAM clock or control output and no MISO value is unknown after the settle time |
+
+The receiver samples each lane 1,250 ps after every edge of the forwarded clock, finds the character boundary from the first comma, and aligns the lanes on K28.3. Slot `k` gives the word of lanes `4k` to `4k + 3`, lane `4k` in bits 31:24. Words are cut into sector frames at each end-of-frame word and compared frame by frame. Sector frames numbered below the first expected frame are counted and skipped. Sector frames after the last expected one are counted only.
+
+## SRAM model
+
+Pin times are those at the FPGA. Read data appear tCO plus two board traces (4.3 ns) after edge `k + 2` and stay tOH plus two traces (2.2 ns) after edge `k + 3`. Write data and gw_n are taken at edge `k + 1`. Inputs are taken at their value before the edge, and a change in the same time step as the edge is not a hold violation, because zero-delay RTL launches its outputs there. The setup and hold checks therefore catch only gross errors, and the interface budget covers the rest. The model drives DQ only while oe_n is low and read data are due. It flags oe_n low without read data, oe_n high while data are due, write data while it drives, gw_n low without an access, and write data less than two edges after read data (one idle edge between). Memory is an associative array in Verilator and a full array in Icarus.
+
+## Directed events
+
+These runs use plusargs and compare structurally. A sector frame that differs from the model is accepted only when its frame lies in an event window (from 100 µs before the event to 100 µs after it, set by `+window_before_us` and `+window_after_us`) and its end-of-frame word has lost sync, lost lock or overflow set. The order check still requires every frame number once per sector.
+
+| Plusarg | Event |
+|---|---|
+| `+soft_reset=<domain>@<start us>[:<length us>]` | SOFT_RESET bit of wclk, wclk_r, sclk or mclk, default length 4 µs |
+| `+hold=<start us>:<length us>[:long]` | hold pulse, `long` opens an event window for a hold beyond the queue fill |
+| `+drift_out=<link>@<start us>:<ps per us>:<total ps>` | one-way phase drift of one link |
+| `+stop_us=<n>` | short run, output and status checks are not run |
+| `+timeout_us`, `+drain_us`, `+progress_us` | run control |
+
+A hold longer than the queue fill needs a smaller queue. The testbench passes `QUEUE_WORDS` to `barwing_top` when `TBTOP_QUEUE_WORDS` is defined (`TBTOP_DEFINES=-DTBTOP_QUEUE_WORDS=4096`), so the top level must have that parameter.
+
+The rclk domain has no SOFT_RESET bit, so its reset alone cannot be driven from the pins. An access in the first cycle after a reset is approached by continuous link traffic and by the SPI read that follows each SOFT_RESET write, because the release of a domain reset is not visible at the pins.
