@@ -34,7 +34,8 @@ module IDDRX2F #(
     {Q3, Q2, Q1, Q0} = 4'd0;
   end
 
-  always @(D) last_change = $time;
+  // An edge list, because Verilator does not wake a plain @(D) on a port driven from a delay
+  always @(posedge D or negedge D) last_change = $time;
 
   // SAMPLING ON BOTH EDGES
   // A group closes at the falling ECLK edge in the low half of SCLK, so the
