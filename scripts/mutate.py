@@ -35,8 +35,13 @@ def _swap(pattern, replacement, condition_only=False):
     return apply
 
 
+DECLARATION = re.compile(r"^\s*(logic|wire|reg|input|output|inout|localparam|parameter|typedef|int)\b")
+
+
 def _constant_plus_one(line):
     code = line.split("//")[0]
+    if DECLARATION.match(code):
+        return None
     match = re.search(r"(?<![\w'.])(\d+)'d(\d+)\b|(?<![\w'.])\b([1-9]\d*)\b(?!')", code)
     if not match:
         return None
