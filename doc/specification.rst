@@ -784,3 +784,5 @@ after the last read data edge. oe_n is low exactly while read data are due.
      - 0.6 ns (assumed)
 
 Read data are captured on the phase-shifted copy of sclk, then moved to sclk.
+
+.. include:: queue_protocol.rst
