@@ -108,9 +108,22 @@ without an end of frame. Clusters completed before the error are kept, and a
 run still open at the error is closed there and kept. The rest of the frame
 is ignored and the frame end carries the flag.
 
-A link loses alignment on four code or disparity errors within 64 characters,
-or on 160 characters without an idle. It then searches again (see Link loss and
-realignment).
+Some cases need a firmer rule:
+
+- An error in header bytes 1 to 3 drops the frame. No header is reported, so
+  the hybrid is missing in that slot.
+- A wrong hybrid number still reports the header, so the frame counts in the
+  vote, and the frame ends invalid.
+- After an unexpected K character the checker ignores everything up to the
+  next K28.6. A frame that has lost its end of frame is closed by the first
+  idle after character 79.
+- A new header inside a frame, or a loss of alignment, abandons the frame. The
+  hybrid is then missing (lost lock) in that slot.
+- Two headers of one hybrid in one slot make it lost sync.
+
+A link loses alignment on the fourth code or disparity error within 64
+characters (the window runs from the first of the four), or on 160 characters
+without an idle. It then searches again (see Link loss and realignment).
 
 Clusters
 --------
@@ -239,6 +252,14 @@ A single early link can therefore never set the number for the other 23
 that the number is the smallest value not below the last slot number the timer
 held before its reset, which is kept in a register that only the board reset
 clears.
+
+The present or missing decision for slot ``N`` is taken at its close from
+the frame checkers' events. The mergers start 16 cycles later, so that every
+router has reported its truncated and dropped counts. A frame that a router
+cannot store for lack of FIFO space makes its hybrid missing (lost lock).
+Changing ``SKEW`` while slots run can skip one close. Its frame is then
+reported by the framer as skipped, so ``SKEW`` is best written while wclk is
+held in soft reset.
 
 Slot outcome
 ~~~~~~~~~~~~
