@@ -29,7 +29,7 @@ pnr: synth
 pnr-only:
 	$(STAGE) --name pnr-seed$(SEED) --inputs $(NETLIST) $(LPF) $(TIMING_LPF) -- sh -c ' \
 	  nextpnr-ecp5 $(DEVICE_ARGS) --lpf $(LPF) --lpf $(TIMING_LPF) --json $(NETLIST) \
-	    --placer static --seed $(SEED) --report $$OUT/report.json --write $$OUT/routed.json \
+	    --placer static --seed $(SEED) --detailed-timing-report --report $$OUT/report.json --write $$OUT/routed.json \
 	    --textcfg $$OUT/barwing.config --log $$OUT/nextpnr.log --quiet'
 
 pnr-seeds: synth
