@@ -137,25 +137,27 @@ default settings.
      - Maximum
      - Bound on the mean
    * - average
-     - 10.17
-     - 15
-     - 19
+     - 58.96
+     - 126
+     - 204
      -
    * - 1.5 times average
-     - 12.54
-     - 17
-     - 20
+     - 83.03
+     - 148
+     - 205
      - 180
    * - full link load
-     - 18.61
-     - 23
-     - 29
+     - 212.30
+     - 314
+     - 394
      - 320
 
-Both bounds are met by more than a factor of ten. At full link load a sector frame has 11 own
-x0 records, so the loop costs about 1.4 cycles per x0 beyond the fixed four. At 90 MHz the
-full-load loop takes about 0.2 µs of the 2 µs frame, so the matchers are never the bottleneck
-and no change of the loop is needed.
+Both bounds on the mean are met, at full link load with a margin of 1.5. The loop walks one
+(u, v) pair per cycle, and about half of the full-load cost is the fixed preparation of every
+x0 and x3. At 90 MHz the matchers clear full-load frames at ``r = 180 / 212.3 = 0.85`` of the
+frame rate, so the output stays the slowest stage. An earlier loop compared four u and four v
+candidates per cycle and cost 18.6 cycles at full load, but needed 7,900 logic cells per
+matcher (``runs/ooc-matcher.md``).
 
 Output
 ------

@@ -34,9 +34,11 @@ First review
      - A loop over candidate triples costs 427 cycles at full load, so a
        10 ms burst waits 13.7 ms against 12 ms.
      - high
-     - One x pair per cycle with four u and four v candidates in parallel,
-       cost model in the specification, bounds 180 and 320 cycles.
-     - ``make model-figures`` (``runs/model-figures.md``): 12.5 and 18.6
+     - A loop over x pairs whose candidates come from bin tables of the
+       position-sorted stores, cost model in the specification, bounds 180
+       and 320 cycles. The plan's four-by-four parallel compare was built and
+       replaced by one (u, v) pair per cycle to fit the device (S-3).
+     - ``make model-figures`` (``runs/model-figures.md``): 83.0 and 212.3
        cycles, last burst frame 4.14 ms. Full-length Verilator burst run:
        open.
    * - DR-3
@@ -186,3 +188,12 @@ Found while writing the specification
      - The model's average load has 2.0 tracks per sector and 5.4 noise
        clusters per hybrid, which meets both figures.
      - ``make model-figures``: fill 0.669.
+   * - S-3
+     - Six matchers with the plan's four-by-four parallel candidate compare
+       take 47,600 logic cells, and the design then needs about 104,000 of
+       the 83,640 LUTs.
+     - high
+     - The loop walks one (u, v) pair per cycle. It meets 180 and 320
+       cycles (83 and 212 mean) in 2,137 cells per matcher.
+     - ``runs/ooc-matcher.md``, ``make model-figures``, matcher comparison
+       with the model.

@@ -405,23 +405,43 @@ Loop cost
 ~~~~~~~~~
 
 Each layer store has a bin table with the first store index of every bin of
-256 sixteenths of ``ext + 2048`` (64 bins). The loop cost of a frame, in mclk
-cycles, is defined on that structure, and the model reports it:
+256 sixteenths of ``ext + 2048`` (64 bins, and bin 64 stands for the layer
+count). The loop is sequential. It takes the own x0 records in order, scans
+the layer 3 records of every bin that the x0 window touches and, for each
+scanned x3 inside the window, walks every pair of the layer 1 and layer 2
+records of the bins that the u and v windows touch, one pair per mclk cycle,
+u in the outer and v in the inner loop. A strict less-than on ``|yu - yv|``
+then gives the tie order of the fixed-point rules. The cost of a frame in mclk
+cycles is defined on that structure, and the model reports it:
 
 .. code-block:: text
 
-   cycles = 4 + sum over own x0 of max(1, sum over scanned x3 of c(x0, x3))
-   scanned x3: store indices from bin_start3(x0 - DX_WINDOW) up to the last
-               index with x3 <= x0 + DX_WINDOW
-   c(x0, x3) = 1 when |x3 - x0| > DX_WINDOW, otherwise
-               max(1, ceil(gu / 4), ceil(gv / 4))
-   gu: store indices of layer 1 from bin_start1(pu - UV_WINDOW) up to the last
-       index with u <= pu + UV_WINDOW (gv likewise for layer 2)
+   cycles = 4 + sum over own x0 of (5 + sum over scanned x3 of (7 + p(x0, x3)))
+   bin(e)       = (e + 2048) >>> 8, clamped to 0 .. 64
+   span_l(a, b) = bin_start_l(min(bin(b) + 1, 64)) - bin_start_l(bin(a))
+   scanned x3: the span_3(x0 - DX_WINDOW, x0 + DX_WINDOW) records of layer 3
+               from bin_start_3(bin(x0 - DX_WINDOW))
+   p(x0, x3) = 0 when |x3 - x0| > DX_WINDOW, otherwise
+               span_1(pu - UV_WINDOW, pu + UV_WINDOW)
+                 x span_2(pv - UV_WINDOW, pv + UV_WINDOW)
+
+The fixed terms are the latencies of the loop. A frame takes four cycles to
+read its first x0 and to end, an x0 takes five cycles to read the bin table of
+its x3 span and its first x3, and a scanned x3 takes seven cycles for the
+window check, the projections and the bin tables of its u and v spans. The
+loop spends exactly this cost from the cycle in which it takes a frame to the
+cycle in which it ends it, except for cycles in which it waits for room in its
+tracklet queue before an x3 or the frame end.
 
 The mean of this cost must not exceed 180 cycles per sector frame at one and
 a half times the average load and 320 cycles at full link load. Loading a
-frame runs beside the loop and is not counted. The RTL may add a fixed
-pipeline latency per frame, which is reported beside the model's figure.
+frame runs beside the loop on the other bank and takes one cycle per record
+and at most 48 cycles for the three bin tables, so a matcher spends the larger
+of the two per frame.
+
+The loop used to compare four u and four v candidates per cycle. That engine
+needed about 7,900 logic cells per matcher, too many for six on the device,
+while the sequential loop needs about 2,100 and still meets both bounds.
 
 Matcher output
 ~~~~~~~~~~~~~~

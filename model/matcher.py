@@ -6,7 +6,11 @@ from .formats import ORIGIN_OWN, extended_position, record_fields
 BIN_SIZE = 256
 BINS = 64
 EXTENDED_LOW = -2048
-FRAME_OVERHEAD_CYCLES = 4
+
+# loop cost in mclk cycles
+FRAME_CYCLES = 4
+X0_CYCLES = 5
+X3_CYCLES = 7
 
 
 @dataclass(frozen=True)
@@ -42,8 +46,14 @@ class LayerStore:
         """Index after the last record at or below position."""
         return bisect_right(self.positions, position)
 
-    def span(self, low, high):
-        return max(0, self.end_of(high) - self.start_of(low))
+    def bin_end_of(self, position):
+        """Index after the last record of the bin that holds position."""
+        bin_index = (position - EXTENDED_LOW >> 8) + 1
+        return self.bin_start[min(max(bin_index, 0), BINS)]
+
+    def bin_span(self, low, high):
+        """Records of the bins from the one that holds low to the one that holds high."""
+        return self.bin_end_of(high) - self.start_of(low)
 
 
 def saturate(value, low=-128, high=127):
@@ -57,7 +67,7 @@ def match_frame(layers, settings):
     dx_window = settings.dx_window
     uv_window = settings.uv_window
     tracklets = []
-    cycles = FRAME_OVERHEAD_CYCLES
+    cycles = FRAME_CYCLES
 
     for x0_index, value in enumerate(x0_store.records):
         origin, _, x0_position = record_fields(value)
@@ -68,18 +78,16 @@ def match_frame(layers, settings):
         # x3 scan and loop cost
         first = x3_store.start_of(x0 - dx_window)
         last = x3_store.end_of(x0 + dx_window)
-        cost = 0
+        cycles += X0_CYCLES + X3_CYCLES * x3_store.bin_span(x0 - dx_window, x0 + dx_window)
         for x3_index in range(first, last):
             x3 = x3_store.positions[x3_index]
             dx = x3 - x0
             if abs(dx) > dx_window:
-                cost += 1
                 continue
             pu = x0 + (dx * settings.ku >> 16)
             pv = x0 + (dx * settings.kv >> 16)
-            u_count = u_store.span(pu - uv_window, pu + uv_window)
-            v_count = v_store.span(pv - uv_window, pv + uv_window)
-            cost += max(1, -(-u_count // 4), -(-v_count // 4))
+            cycles += (u_store.bin_span(pu - uv_window, pu + uv_window)
+                       * v_store.bin_span(pv - uv_window, pv + uv_window))
 
             # candidates
             u_list = [(index, (u - pu) * settings.su >> 10)
@@ -98,6 +106,5 @@ def match_frame(layers, settings):
                 (_, u_index, v_index), yu, yv = best
                 tracklets.append(Tracklet(x0_position, dx, saturate(yu + yv >> 1), x0_index,
                                           x3_index, u_index, v_index))
-        cycles += max(1, cost)
 
     return tracklets, cycles

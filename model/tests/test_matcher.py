@@ -17,7 +17,8 @@ def test_straight_track_gives_one_tracklet():
     assert len(tracklets) == 1
     tracklet = tracklets[0]
     assert (tracklet.x0, tracklet.slope, tracklet.y) == (4000, 48, 40)
-    assert cycles == 4 + 1
+    # frame, one x0, one scanned x3 and one (u, v) pair
+    assert cycles == 4 + 5 + 7 + 1
 
 
 def test_only_own_x0_starts_a_tracklet():
@@ -60,14 +61,28 @@ def test_y_window_and_saturation():
     assert match_frame(layers, settings)[0] == []
 
 
-def test_loop_cost_counts_candidate_groups():
+def test_loop_cost_counts_scanned_x3_and_pairs():
     settings = Settings()
-    u = own(*range(3000, 3009))  # nine candidates are three groups of four
-    layers = [own(3000), u, own(3000), own(2850, 3000, 3200)]
+    u = own(*range(3000, 3009))
+    layers = [own(3000), u, own(2990, 3010), own(2850, 3000, 3200)]
     tracklets, cycles = match_frame(layers, settings)
-    # 2850 shares the first scanned bin but lies outside the window, 3200 is not scanned
-    assert cycles == 4 + 1 + 3
+    # 2850 and 3200 lie in the first and last scanned bins but outside the window, so only
+    # x3 = 3000 walks its 9 x 2 pairs
+    assert cycles == 4 + 5 + 3 * 7 + 9 * 2
     assert len(tracklets) == 1
+
+
+def test_loop_cost_without_x3():
+    settings = Settings()
+    layers = [own(100, 6000), own(100), own(100), own(9000)]
+    assert match_frame(layers, settings)[1] == 4 + 2 * 5
+
+
+def test_loop_cost_at_the_top_bin():
+    settings = Settings(uv_window=4095)
+    # the u and v windows reach beyond bin 63, so the spans end at the layer counts
+    layers = [own(12000), own(11000, 12100), own(10000, 12200), own(12000)]
+    assert match_frame(layers, settings)[1] == 4 + 5 + 7 + 2 * 2
 
 
 def boundary_links(strips_by_layer):

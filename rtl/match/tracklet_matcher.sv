@@ -23,7 +23,7 @@ module tracklet_matcher
 );
 
   localparam int QUEUE_DEPTH    = 512;
-  localparam int TRACKLET_DEPTH = 512;
+  localparam int TRACKLET_DEPTH = 16;
 
   // INPUT WORD
   logic       is_data, is_header, is_trailer, is_run_start, is_run_end;
@@ -364,14 +364,16 @@ module tracklet_matcher
     .result_room(tracklet_room),
     .result_valid, .result_end, .result_word);
 
-  match_fifo #(.WIDTH(33), .DEPTH(TRACKLET_DEPTH), .BLOCK(1'b1)) tracklet_queue (
+  match_fifo #(.WIDTH(33), .DEPTH(TRACKLET_DEPTH)) tracklet_queue (
     .clk, .reset,
     .push(result_valid), .push_data({result_end, result_word}),
     .pop(tracklet_pop), .head_valid(tracklet_head_valid), .head_data(tracklet_head),
     .used(tracklet_used));
 
   // QUEUE ROOM
-  // Flags are registered, so each threshold leaves room for the writes of one more cycle.
+  // Flags are registered, so each threshold leaves room for the writes of one more cycle. The
+  // loop checks the tracklet room before each x3 and the frame end, and at most three results
+  // are then still on their way.
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -379,7 +381,7 @@ module tracklet_matcher
       tracklet_room <= 1'b0;
     end else begin
       queue_room    <= queue_used < 10'(QUEUE_DEPTH - 4);
-      tracklet_room <= tracklet_used < 10'(TRACKLET_DEPTH - 24);
+      tracklet_room <= tracklet_used < 5'(TRACKLET_DEPTH - 4);
     end
   end
 

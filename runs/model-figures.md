@@ -14,8 +14,8 @@ average load alone. The budgets derived from these figures are in doc/budgets.rs
 |---|---|---|---|---|
 | clusters per hybrid and frame | 5.94 | 8.09 | 11.00 | |
 | runs dropped by the hybrids per hybrid frame | 0.091 | 0.831 | 0 | |
-| matcher cycles per sector frame, mean | 10.17 | 12.54 | 18.61 | 180 (1.5 x), 320 (full) |
-| matcher cycles, 99th percentile and max | 15, 19 | 17, 20 | 23, 29 | |
+| matcher cycles per sector frame, mean | 58.96 | 83.03 | 212.30 | 180 (1.5 x), 320 (full) |
+| matcher cycles, 99th percentile and max | 126, 204 | 148, 205 | 314, 394 | |
 | output words per frame, mean | 159.9 | 214.0 | 337.8 | 239.06 available |
 | output fill | 0.669 | 0.895 | 1.413 | about two thirds at the average |
 | SRAM accesses per device, reads at the write rate | 45.32 M/s | 58.85 M/s | 88.63 M/s | 87.5 M/s |
@@ -25,10 +25,10 @@ average load alone. The budgets derived from these figures are in doc/budgets.rs
 Lines from `build/model/figures.txt`:
 
 ```
-matcher cycles per sector frame mean 18.61, p99 23, max 29, bound 320
+matcher cycles per sector frame mean 212.30, p99 314, max 394, bound 320
 SRAM words per sector frame mean 29.54, max 36, accesses per device 88.63 M/s against 87.5 M/s
-last burst frame latency 4.138 ms, largest 4.139 ms, bound 12 ms
-peak queue occupancy 43050 words of 349525
+last burst frame latency 4.140 ms, largest 4.141 ms, bound 12 ms
+peak queue occupancy 43072 words of 349525
 average load latency mean 4.81 us, max 5.25 us, bound 100 us, peak occupancy 26 words
 ```
 
@@ -40,6 +40,10 @@ The SRAM budget of 87.5 M accesses per device would be exceeded by 1.3 % if read
 full-load write rate. They cannot, because the output takes only 71 % of the full-load frames,
 which caps the device at 75.68 M. We list it as a miss all the same, because the plan's budget
 was stated for reads at the write rate.
+
+The matcher cycles are those of the sequential loop (one (u, v) pair per cycle). The first
+run of this record used the cost of a loop with four u and four v candidates per cycle, which
+gave 10.2, 12.5 and 18.6 cycles but needed 7,900 logic cells per matcher.
 
 An earlier run of this model used 5.7 tracks per sector and one noise cluster per hybrid for the
 average. It gave an output fill of 0.78 at the average, against the requirements' two thirds, so

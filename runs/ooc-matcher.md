@@ -2,77 +2,64 @@
 
 One `tracklet_matcher` (SECTOR 0) is synthesized alone and placed and routed out of context at 120 MHz, a third above mclk. `make match-ooc` runs yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120`) on seeds 1 to 4, two at a time. No allow-fail option is used, so a seed that misses 120 MHz fails the target.
 
+## Cause
+
+The first matcher compared four u and four v candidates per x pair in parallel and was word for word with the model at 125 to 130 MHz. It took 7,941 logic cells, 5,031 flip-flops and 9 DP16KD per matcher, so six of them (about 47,600 cells) and the rest of the plan did not fit the 83,640 LUT device. The parallel engine bought nothing, because the loop cost stays far below the specification's bounds without it.
+
+## Fix
+
+The loop is now sequential and walks one (u, v) pair per cycle, u in the outer and v in the inner loop, with a running best under a strict less-than, which gives the tie order of the fixed-point rules for free. Each x0 reads the layer 3 bin table for its x3 span, and each scanned x3 goes through the window check, two multipliers for the projections and the layer 1 and 2 bin tables before its pairs. Two more multipliers give yu and yv in the pair pipeline. The loader and output queue are unchanged.
+
+The stores moved into three block RAMs. Layer 0 and layer 3 share one, layer 1 shares one with the layer 2 bins, and layer 2 shares one with the layer 1 and 3 bins, because the loader writes a record and a bin word of the same layer in one cycle. The tracklet queue is now 16 entries of distributed RAM, and the loop waits for room before each x3 and the frame end. Every path that read a store ahead of time is gone, and with it the copies of the stores.
+
+The loop cost in the specification is rewritten for the sequential loop (4 cycles per frame, 5 per own x0, 7 per scanned x3 and one per (u, v) pair of the scanned bins), and the model counts exactly that.
+
 ## Result
 
-All four seeds meet 120 MHz after routing. The mean is 128.0 MHz and the worst seed gives 125.2 MHz.
-
-| Seed | Fmax after routing (MHz) |
-|---|---|
-| 1 | 129.60 |
-| 2 | 125.19 |
-| 3 | 130.24 |
-| 4 | 126.92 |
-
-| Resource | Used | Estimate per matcher |
+| Figure | Parallel loop | Sequential loop |
 |---|---|---|
-| Logic cells (TRELLIS_COMB) | 7,941 | 1,800 LUTs |
-| of which LUT4 | 3,633 | |
-| of which CCU2C (two cells each) | 1,154 | |
-| Distributed RAM (TRELLIS_DPR16X4) | 197 | |
-| Flip-flops | 5,031 | |
-| DP16KD | 9 | 6 |
-| MULT18X18D | 10 | 12 |
+| Logic cells (TRELLIS_COMB) | 7,941 | 2,137 |
+| Flip-flops | 5,031 | 1,514 |
+| Distributed RAM (TRELLIS_RAMW) | 197 | 21 |
+| DP16KD | 9 | 4 |
+| MULT18X18D | 10 | 4 |
+| Fmax seed 1 (MHz) | 129.60 | 145.16 |
+| Fmax seed 2 (MHz) | 125.19 | 129.62 |
+| Fmax seed 3 (MHz) | 130.24 | 141.06 |
+| Fmax seed 4 (MHz) | 126.92 | 136.00 |
+
+All four seeds meet 120 MHz after routing. Six matchers now take about 12,800 logic cells against 10,800 LUTs in the plan's estimate.
 
 ```
-Info:          DP16KD:       9/    208     4%
-Info:      MULT18X18D:      10/    156     6%
-Info:      TRELLIS_FF:    5031/  83640     6%
-Info:    TRELLIS_COMB:    7941/  83640     9%
-Info:    TRELLIS_RAMW:     197/  10455     1%
-Info: Max frequency for clock 'clk': 125.19 MHz (PASS at 120.00 MHz)
+Info: 	              DP16KD:       4/    208     1%
+Info: 	          MULT18X18D:       4/    156     2%
+Info: 	          TRELLIS_FF:    1514/  83640     1%
+Info: 	        TRELLIS_COMB:    2137/  83640     2%
+Info: 	        TRELLIS_RAMW:      21/  10455     0%
+Info: Max frequency for clock 'clk': 129.62 MHz (PASS at 120.00 MHz)
+Info: 2.02 ns logic, 5.70 ns routing
 ```
 
-The worst path of seed 2 is the lookahead read of the v store, which runs from a cursor register through the second copy of the store and the window compare into a flag register. It is 2.0 ns logic and 6.0 ns routing.
-
-```
-Info:   clk-to-q  0.40  0.40 Source loop.cursor_v_TRELLIS_FF_Q_32_DI_..._TRELLIS_FF_Q_1.Q
-Info:      logic  0.18  1.65 Source loop.v_ahead_store.g_bank[7].memory.0.0$DPRAM_COMB0.F
-Info:      logic  0.18  7.87 Source loop.ahead_v_LUT4_Z.F
-Info:      setup  0.00  7.99 Source loop.ahead_v_q_TRELLIS_FF_Q.DI
-```
-
-## Cause and fix
-
-The first version reached 73 to 78 MHz. Its worst path was the candidate issue step, which read the u and v stores at the current group, compared the record after the group with the window edge, decided the next group and loaded about two hundred registers, 13.7 ns in all. The x3 scan had the same shape. We first precomputed every next state (store rows, lane selects, count checks) as cursor registers and refilled the issue stage from registered queue occupancy, which gave 85 to 91 MHz.
-
-The step decision still contained a store read. We now decide every step from a registered flag that tells whether a further group exists. The flag for the group after the next one is read while the current group issues, from a second copy of the u and v stores at index + 8 and from a four-bank x3 store at index + 2. The flag of the first group of every x3 (and of the first x3 of every x0) comes from block RAM copies of layers 1 to 3, read in the projection and x0 pipelines. This costs three block RAMs and 64 distributed RAM cells but takes the store out of both loops.
-
-Block RAM clock-to-out is 4.1 to 4.3 ns on this part, so every block RAM output now goes straight into a register. The FIFOs on block RAM got a fabric head register, and the run switch check moved onto registered values. The 16-way minimum over the candidate pairs was split into one comparison level per stage. The remaining loader paths were cut by registering the store writes, the output queue push and the bank choice, and by a three-record input buffer that takes a word from registered state only.
-
-| Step | Change | Fmax seed 1 / 2 (MHz) | Logic cells | DP16KD |
-|---|---|---|---|---|
-| 1 | first version | 73.1 / 78.4 | 5,907 | 6 |
-| 2 | cursor registers, queue refill from registered occupancy | 85.1 / not run | 7,059 | 6 |
-| 3 | registered queue room, biased positions at word input | 87.5 / 91.1 | 7,060 | 6 |
-| 4 | u and v lookahead, 12-bit pair distance, one output queue | 96.3 / 102.4 | 7,266 | 8 |
-| 5 | x3 lookahead with four banks and a layer 3 copy | 104.9 / 106.5 | 7,536 | 9 |
-| 6 | one comparison level per stage in the minimum | 99.1 / 102.9 | 7,380 | 9 |
-| 7 | lookahead flag registered, frame bit in every bank row | 101.6 / 97.9 | 7,464 | 9 |
-| 8 | register after the store copies, run switch from registers | 103.2 / 107.6 | 7,473 | 9 |
-| 9 | fabric head on block RAM FIFOs, registered store writes | 116.2 / 123.1 | 7,500 | 9 |
-| 10 | compare every lookahead bank, registered queue push | 125.4 / 119.5 | 7,877 | 9 |
-| 11 | registered bank choice, three-record input buffer | 120.5 / 121.7 | 7,949 | 9 |
-| final | step 11 after lint clean-up, seeds 1 to 4 | 129.6 / 125.2 (130.2, 126.9) | 7,941 | 9 |
+The worst path of seed 2 is in the loader, from the layer register through the output queue fill count to the enable of the record counts of a cut frame.
 
 ## Loop cycles
 
-The issue stage spends, per sector frame, the loop cost of the specification minus 3 cycles (one cycle closes the frame instead of four), provided that no x3 has more than four u and more than four v records in its scan. For such an x3 it walks every pair of u and v groups, ceil(gu / 4) x ceil(gv / 4) cycles instead of the larger of the two. A frame started in an idle loop reaches its first issue cycle 24 cycles after the start, and its frame end enters the tracklet queue 11 cycles after its last issue cycle. The next frame's first 24 cycles run under the current frame's issue when both are loaded.
+`make model-figures` gives these loop cycles per sector frame with the default settings.
 
-A testbench outside the repository compared the output entries word for word with `model.framer.matcher_output` and `matcher_entries` on 38 random streams (frames, overflow runs, settings switches, dense frames, input gaps, long output holds and resets in mid-traffic), and compared the issue cycles of every frame with the figure above. All passed. On uniform frames with the default settings at 9, 11 and 14 own clusters per layer the pair walk never adds a cycle, and the model's mean loop cost is 13.2, 15.4 and 18.9 cycles.
+| Load | Mean | 99th percentile | Maximum | Bound on the mean |
+|---|---|---|---|---|
+| average | 58.96 | 126 | 204 | |
+| 1.5 times average | 83.03 | 148 | 205 | 180 |
+| full link load | 212.30 | 314 | 394 | 320 |
+
+The 1.5 times average bound is met by a factor of 2.2 and the full-load bound by a factor of 1.5. At full load the copies of the hybrid-end clusters and the tracks give about 13 scanned x3 and 54 pairs per frame, and the fixed cycles per x0 and x3 are about half of the cost. The queue simulation still finds the output to be the slowest stage (4.140 ms for the last frame of a 10 ms burst).
+
+A testbench outside the repository compared the output entries word for word with `model.framer.matcher_output` and `matcher_entries` on 44 random streams (frames with random and limit settings, overflow runs, settings switches, dense frames, input gaps, output holds, long holds that fill the tracklet queue and resets in mid-traffic). It also compared the busy cycles of every frame, less the cycles held for tracklet room, with the model's cost. All passed, and a flipped expected entry and a cost one cycle too high were each reported as failures.
 
 ## Open points
 
-- The logic is 4.4 times the estimate. Six matchers would take about 47,600 cells, and with the rest of the plan the device total would be about 88,200 of 83,640. The pair distances and the 16-way minimum are the largest part.
-- Nine block RAMs per matcher instead of six, 54 for six matchers against 36 in the plan.
-- The pair walk exceeds the specification's loop cost whenever both gu and gv exceed four, which happens in dense frames.
-- nextpnr-ecp5 reports setup only, so hold was not checked out of context. The multipliers have no internal pipeline registers because yosys does not pack them.
+- The loop cost at full link load is 212 cycles per frame, 2.4 µs at 90 MHz, so the matchers alone clear only about 0.85 of full-load frames. The output, at 0.71, stays the slower stage, but the matchers no longer have the wide margin they had.
+- A dense frame (all records of a layer inside one window) costs up to about 63 x 63 pairs for each x3, far more than the parallel loop. Such frames are not expected at the specified loads and end in overflow runs through the queue.
+- nextpnr-ecp5 reports setup only, so hold was not checked out of context. yosys does not pack the multiplier pipeline registers, so each product is registered in the fabric.
+- The committed cases in tests/cases record the old loop cost in meta.json (`matcher_cycles`), so the model's case test fails until `make model-cases` rewrites them. Nothing else in them changes.
+- `make unit-match` builds its testbench against this matcher but stops at the first header of every sector (0 passed, 6 failed), as it did with the parallel loop. Its driver tests `in_ready` after the clock edge that takes a word, when the loader has already moved on and lowered it, so it waits for ever on a word that was taken.
