@@ -1,0 +1,212 @@
+Clock and reset plan
+====================
+
+All clocks come from the 40 MHz timing reference on the input pair of the ULC
+PLL. The ULC PLL passes a 40 MHz copy (CLKOS2) over the primary clock network
+to the other three PLLs. Every domain is treated as asynchronous to every
+other, although all of them are locked to the one reference, and every signal
+that leaves its domain goes through one of the crossings below.
+
+PLLs
+----
+
+Every PLL feeds back from CLKOP. The VCO runs at the output frequency times
+the CLKOP divider.
+
+===  =========  ========  =========  ===========  ==============================
+PLL  Input      VCO       CLKI, FB   Output div.  Outputs
+===  =========  ========  =========  ===========  ==============================
+ULC  ref pair   800 MHz   1, 5       4, 32, 20    eclk left 200 MHz, rclk
+                                                  25 MHz, reference copy 40 MHz
+URC  ref copy   800 MHz   1, 5       4            eclk right 200 MHz
+LRC  ref copy   750 MHz   8, 25      6, 6         sclk 125 MHz, sclk_shift
+                                                  125 MHz
+LLC  ref copy   720 MHz   4, 9       8            mclk 90 MHz
+===  =========  ========  =========  ===========  ==============================
+
+sclk_shift trails sclk by two VCO periods (2.67 ns). It only captures SRAM
+read data, and its phase is part of the SRAM interface budget.
+
+Each edge clock passes an ECLKSYNCB and feeds the IDDRX2F and ODDRX2F of its
+side. A CLKDIVF on each side divides it by two into the word clock of that
+side. The right edge clock cannot reach the left edge, so the right links get
+their own word clock (wclk_r).
+
+Domains
+-------
+
+======  =========  ==========================  ========================================
+Clock   Frequency  Source                      Logic
+======  =========  ==========================  ========================================
+eclk    200 MHz    ULC CLKOP, ECLKSYNCB left   IDDRX2F of links 0 to 11, ODDRX2F of
+                                               the 12 lanes and the forwarded clock
+eclk_r  200 MHz    URC CLKOP, ECLKSYNCB right  IDDRX2F of links 12 to 23
+wclk    100 MHz    CLKDIVF left                left receivers, clusterers, routers,
+                                               mergers, frame timer, monitor, framer
+wclk_r  100 MHz    CLKDIVF right               right receivers up to their FIFOs
+sclk    125 MHz    LRC CLKOP                   both SRAM buffer managers
+mclk    90 MHz     LLC CLKOP                   the six matchers
+rclk    25 MHz     ULC CLKOS                   SPI slave, register file, spy readout
+======  =========  ==========================  ========================================
+
+Resets
+------
+
+Every domain has its own reset. It is asserted asynchronously and released
+after three edges of the domain's clock (``reset_sync``).
+
+======  ===============================================================
+Domain  Reset sources
+======  ===============================================================
+wclk    board reset, ULC not locked, SOFT_RESET bit 0
+wclk_r  board reset, URC not locked, SOFT_RESET bit 1
+sclk    board reset, LRC not locked, SOFT_RESET bit 2
+mclk    board reset, LLC not locked, SOFT_RESET bit 3
+rclk    board reset, ULC not locked
+======  ===============================================================
+
+Registers that must survive a reset of their domain are reset by the board
+reset alone, released in that domain's clock (``*_board_rst``). They are the
+settings banks of both settings ports, the framer's expected frame number and
+sector, the frame timer's last slot number, and in rclk the staged settings,
+COMMIT, SKEW and SPY_CONTROL.
+
+A domain's clock may stop while its PLL is out of lock. Every handshake below
+therefore waits for the partner instead of timing out, and a port whose
+partner is in reset stays closed until the partner is out of reset and the
+handshake has finished.
+
+Crossings
+---------
+
+==============  ==============  ================================  ====================
+From            To              Signals                           Method
+==============  ==============  ================================  ====================
+link pins       eclk, eclk_r    link data                         DELAYF and IDDRX2F
+wclk_r          wclk            12 character streams              ``cdc_fifo``
+wclk            sclk            6 sector frame streams            ``cdc_fifo``
+sclk            mclk            6 queue read streams              ``cdc_fifo``
+mclk            wclk            6 matcher output streams          ``cdc_fifo``
+rclk            wclk            routing table, CLUSTER_MAX, BAND  ``settings_port``
+rclk            mclk            matcher windows and constants     ``settings_port``
+rclk            wclk            SKEW                              ``bus_handshake``
+rclk            wclk            spy freeze enables                ``sync_bit``
+rclk            wclk            spy freeze now and release        ``pulse_sync``
+wclk            rclk            slot number, timer lock, link     ``bus_handshake``
+                                status
+wclk            rclk            spy entries                       true dual-port EBR
+wclk            rclk            spy pointer, wrap and freeze      handshake in the spy
+                                                                  control
+PLL lock        rclk            four lock outputs                 ``sync_bit``
+SPI pins        rclk            sck, cs_n, mosi                   ``sync_bit``
+hold pin        wclk            hold                              ``sync_bit``
+rclk            all domains     SOFT_RESET bits                   ``reset_sync``
+sclk_shift      sclk            SRAM read data                    phase budget
+==============  ==============  ================================  ====================
+
+``sync_bit`` is two flip-flops marked ``ASYNC_REG``. A bus that crosses with
+it must be Gray coded or otherwise change one bit at a time.
+``bus_handshake`` and ``pulse_sync`` use a four-phase request and acknowledge,
+each through its own ``sync_bit``. The data register of ``bus_handshake`` has
+no reset and changes only while no request is out, so the destination samples
+a settled bus. A reset of the source drops the request, and a reset of the
+destination makes it take the pending request again, so neither side is left
+waiting.
+
+The register clock is the slowest domain, so SPI is sampled with a margin of
+four rclk cycles per SCK period. MISO changes three to four rclk cycles after
+each rising SCK edge, which is after the master has sampled it.
+
+Crossing FIFOs
+--------------
+
+``cdc_fifo`` is a dual-clock FIFO with binary pointers, Gray copies of them
+and a ``sync_bit`` for each Gray copy. The read port is first-word
+fall-through. The memory is read synchronously, so it maps to DP16KD for deep
+FIFOs and to distributed RAM for shallow ones.
+
+=============  ===  ======  =================================================
+Port           Dir  Clock   Meaning
+=============  ===  ======  =================================================
+wr_valid       in   wr_clk  entry offered
+wr_ready       out  wr_clk  entry taken when both are high
+wr_data        in   wr_clk  ``WIDTH`` bits
+wr_space       out  wr_clk  free entries, 0 whenever the port is closed
+wr_flushed     out  wr_clk  one-cycle pulse when the port opens after a flush
+rd_valid       out  rd_clk  rd_data holds the oldest entry
+rd_ready       in   rd_clk  entry removed when both are high
+rd_data        out  rd_clk  ``WIDTH`` bits
+rd_count       out  rd_clk  entries readable, 0 whenever the port is closed
+rd_flushed     out  rd_clk  one-cycle pulse when the port opens after a flush
+=============  ===  ======  =================================================
+
+A flush clears both pointers together. Each side owns a request flag and an
+acknowledge flag, and each side reads the other side's flags through a
+``sync_bit``.
+
+1. A side whose reset asserts raises its request at once and closes its port.
+   Its pointer is left alone, because the partner may still be comparing
+   against it.
+2. The partner sees the request, closes its port, clears its own pointer and
+   raises its acknowledge.
+3. The requesting side sees the acknowledge, clears its own pointer, and once
+   its reset has been released and the partner's pointer reads zero, drops
+   its request.
+4. The partner sees the request drop and, once the requester's pointer reads
+   zero, drops its acknowledge.
+5. Each port opens when its own flags are low and it sees no partner flag, and
+   then gives its flushed pulse.
+
+A side clears its pointer only while it sees a flag of the partner, so a
+pointer never moves while the other side may be using it. Both sides test the
+other pointer for zero explicitly, which keeps a late Gray bit from looking
+like stored data. When both sides reset together, both requests are raised
+and each side acknowledges the other. An entry offered in the cycle in which
+the write side sees the partner's request can be taken and then lost in the
+flush.
+
+Entries in the FIFO and an entry on rd_data are lost in a flush. The writer
+carries on with whatever it was sending, so the reader must discard up to the
+next frame start after its flushed pulse.
+
+Settings ports
+--------------
+
+``settings_port`` moves one bank of staged settings from rclk into a data
+domain. There are two, one into wclk (CLUSTER_MAX, BAND and the routing table,
+880 bits) and one into mclk (the matcher settings, 87 bits). COMMIT writes
+start both.
+
+=================  ===  =======  ==============================================
+Port               Dir  Clock    Meaning
+=================  ===  =======  ==============================================
+staged             in   src_clk  staged settings, stable while busy
+commit_frame       in   src_clk  first frame of the new bank, stable while busy
+commit             in   src_clk  pulse, ignored while busy
+busy               out  src_clk  from commit until done
+done               out  src_clk  pulse, every unit has switched
+late               out  src_clk  pulse with done if a unit switched late
+dst_board_rst      in   dst_clk  board reset, released in dst_clk
+all_switched       in   dst_clk  every unit has switched
+unit_late          in   dst_clk  a unit switched late
+bank_old           out  dst_clk  active settings before switch_frame
+bank_new           out  dst_clk  active settings from switch_frame on
+switch_frame       out  dst_clk  32-bit frame number of the switch
+switch_pending     out  dst_clk  bank_new and switch_frame are valid
+=================  ===  =======  ==============================================
+
+A commit raises a request once the destination shows neither a pending
+switch nor an acknowledge. The destination copies the staged bus and the
+commit frame into bank_new and switch_frame and sets switch_pending. A unit
+uses bank_new for frames numbered switch_frame or above while switch_pending
+is set and bank_old otherwise. Each unit sets its own switched flag when it
+starts such a frame and clears it when switch_pending is low or its domain is
+in reset. all_switched is the AND of those flags and is ignored for the first
+four cycles after the copy. When it is high, bank_old takes bank_new,
+switch_pending clears and the acknowledge returns to rclk.
+
+The banks, switch_frame and the handshake on the destination side are reset
+by the board reset only, so a reset of the data domain keeps the settings and
+a switch in progress. A reset of rclk clears busy. A switch in progress then
+completes in the data domain, and a new commit waits for it before its
+request goes out.
