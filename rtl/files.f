@@ -21,13 +21,15 @@ rtl/sector/frame_timer.sv
 rtl/sector/merger.sv
 rtl/sector/sector_path.sv
 rtl/match/match_fifo.sv
-rtl/match/match_store.sv
 rtl/match/match_loop.sv
 rtl/match/tracklet_matcher.sv
 rtl/output/encoder_8b10b.sv
+rtl/output/precoder_8b10b.sv
 rtl/output/lane_striper.sv
 rtl/output/framer_sector.sv
 rtl/output/output_framer.sv
+rtl/buffer/buffer_manager.sv
+rtl/buffer/sram_phy.sv
 rtl/control/spi_slave.sv
 rtl/control/register_bus.sv
 rtl/top/clock_reset.sv

@@ -22,6 +22,7 @@ module clock_reset (
   output logic wclk_board_rst,   // board reset only, for registers that survive a domain reset
   output logic sclk_board_rst,
   output logic mclk_board_rst,
+  output logic rclk_board_rst,
 
   output logic [3:0] pll_lock    // ULC, URC, LRC, LLC
 );
@@ -115,5 +116,6 @@ module clock_reset (
   reset_sync wclk_board_reset (.clk(wclk), .async_rst(board_rst), .rst(wclk_board_rst));
   reset_sync sclk_board_reset (.clk(sclk), .async_rst(board_rst), .rst(sclk_board_rst));
   reset_sync mclk_board_reset (.clk(mclk), .async_rst(board_rst), .rst(mclk_board_rst));
+  reset_sync rclk_board_reset (.clk(rclk), .async_rst(board_rst), .rst(rclk_board_rst));
 
 endmodule
