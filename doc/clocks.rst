@@ -69,7 +69,10 @@ Registers that must survive a reset of their domain are reset by the board
 reset alone, released in that domain's clock (``*_board_rst``). They are the
 settings banks of both settings ports, the framer's expected frame number and
 sector, the frame timer's last slot number, and in rclk the staged settings,
-COMMIT, SKEW and SPY_CONTROL.
+COMMIT, SKEW and SPY_CONTROL. The framer's word pipeline, the 8b/10b encoders
+and the lane gearboxes also run on the board reset alone. A wclk reset then
+loses no word that the framer has already scheduled, and the lanes keep their
+character alignment and send idles until words resume.
 
 A domain's clock may stop while its PLL is out of lock. Every handshake below
 therefore waits for the partner instead of timing out, and a port whose
@@ -168,6 +171,14 @@ flush.
 Entries in the FIFO and an entry on rd_data are lost in a flush. The writer
 carries on with whatever it was sending, so the reader must discard up to the
 next frame start after its flushed pulse.
+
+The output framer is the reader of the six matcher output FIFOs. After its
+own reset and after every flushed pulse it drops the words it holds of the
+incomplete frame and discards entries up to and including the next status
+entry. A frame that follows a flush is therefore reported as skipped (overflow
+flag, missing-layer mask 1111) even when it arrived whole. Words that the
+framer has already scheduled still leave, because its word pipeline runs on
+the board reset.
 
 Settings ports
 --------------

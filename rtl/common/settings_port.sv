@@ -66,7 +66,7 @@ module settings_port #(
         finishing <= 1'b1;
       end
 
-      if (done) busy <= 1'b0;
+      if (finishing) busy <= 1'b0;
     end
   end
 

@@ -337,14 +337,14 @@ module barwing_top
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_ddr
     ODDRX2F serializer (
-      .SCLK(wclk), .ECLK(eclk_left), .RST(wclk_rst),
+      .SCLK(wclk), .ECLK(eclk_left), .RST(wclk_board_rst),
       .D0(lane_bits[lane][0]), .D1(lane_bits[lane][1]), .D2(lane_bits[lane][2]), .D3(lane_bits[lane][3]),
       .Q(lane_out[lane])
     );
   end
 
   ODDRX2F forwarded_clock (
-    .SCLK(wclk), .ECLK(eclk_left), .RST(wclk_rst),
+    .SCLK(wclk), .ECLK(eclk_left), .RST(wclk_board_rst),
     .D0(fwd_clk_bits[0]), .D1(fwd_clk_bits[1]), .D2(fwd_clk_bits[2]), .D3(fwd_clk_bits[3]),
     .Q(fwd_clk_out)
   );

@@ -1,0 +1,136 @@
+// Word striping, 8b/10b encoding and 10-to-4 gearing of the 12 output lanes.
+module lane_striper
+  import barwing_pkg::*;
+(
+  input  logic        clk,               // wclk
+  input  logic        board_rst,         // board reset only, released in wclk
+
+  input  logic        word_valid,
+  output logic        word_ready,
+  input  logic [31:0] word_data,
+  input  logic        held,              // synchronised hold
+
+  output logic [3:0]  lane_bits [LANES], // bit 0 sent first
+  output logic [3:0]  fwd_clk_bits
+);
+
+  // PHASE
+  // Two characters take five cycles. Periods are formed in cycles 0 and 2,
+  // encoded in cycles 1 and 3 and loaded into the gearboxes in cycle 4.
+  // The lanes run on the board reset alone, so a word clock reset neither
+  // loses a word already scheduled nor moves the character alignment.
+  logic [2:0] phase;
+  logic       form;
+  logic       encode;
+
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst)         phase <= '0;
+    else if (phase == 3'd4) phase <= '0;
+    else                   phase <= phase + 1'b1;
+  end
+
+  assign form   = phase == 3'd0 || phase == 3'd2;
+  assign encode = phase == 3'd1 || phase == 3'd3;
+
+  // WORD COLLECTOR
+  // Words are registered and precoded on entry, four tables per word instead
+  // of one per lane.
+  logic        entry_valid;
+  logic [31:0] entry_data;
+  logic        entry_take;
+  logic [17:0] word_precode [4];
+  logic [17:0] slot_precode [3][4];
+  logic [1:0]  slot_count;
+  logic [1:0]  slot_base;
+  logic [7:0]  period;
+  logic        align;
+  logic        take;
+
+  for (genvar part = 0; part < 4; part++) begin : g_precode
+    precoder_8b10b precoder (
+      .data(entry_data[31 - 8 * part -: 8]), .k(1'b0), .precode(word_precode[part])
+    );
+  end
+
+  assign align      = period == 8'hFF;
+  assign take       = form && !align && !held;
+  assign slot_base  = take ? 2'd0 : slot_count;
+  assign entry_take = entry_valid && slot_base != 2'd3;
+  assign word_ready = !entry_valid || entry_take;
+
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) begin
+      entry_valid <= 1'b0;
+      entry_data  <= '0;
+      slot_count  <= '0;
+      period      <= '0;
+    end else begin
+      if (word_ready) begin
+        entry_valid <= word_valid;
+        entry_data  <= word_data;
+      end
+      slot_count <= slot_base + 2'(entry_take);
+      if (form) period <= period + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_take) slot_precode[slot_base] <= word_precode;
+  end
+
+  // PERIOD
+  logic [17:0] idle_precode;
+  logic [17:0] align_precode;
+  logic [17:0] lane_precode [LANES];
+
+  precoder_8b10b idle_code  (.data(K_IDLE),  .k(1'b1), .precode(idle_precode));
+  precoder_8b10b align_code (.data(K_ALIGN), .k(1'b1), .precode(align_precode));
+
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) begin
+      for (int lane = 0; lane < LANES; lane++) lane_precode[lane] <= idle_precode;
+    end else if (form) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (align)                                      lane_precode[lane] <= align_precode;
+        else if (take && 2'(lane / 4) < slot_count) lane_precode[lane] <= slot_precode[lane / 4][lane % 4];
+        else                                            lane_precode[lane] <= idle_precode;
+      end
+    end
+  end
+
+  // ENCODERS AND GEARBOXES
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [9:0]  code;
+    logic [9:0]  first_code;
+    logic [9:0]  second_code;
+    logic        disparity;
+    logic        disparity_next;
+    logic [19:0] shift;
+
+    encoder_8b10b encoder (
+      .precode(lane_precode[lane]), .disparity_in(disparity),
+      .code, .disparity_out(disparity_next)
+    );
+
+    always_ff @(posedge clk or posedge board_rst) begin
+      if (board_rst) begin
+        disparity       <= 1'b0;
+        first_code      <= '0;
+        second_code     <= '0;
+        shift           <= '0;
+        lane_bits[lane] <= '0;
+      end else begin
+        if (encode) begin
+          disparity <= disparity_next;
+          if (phase == 3'd1) first_code  <= code;
+          else               second_code <= code;
+        end
+        shift           <= (phase == 3'd4) ? {second_code, first_code} : {4'd0, shift[19:4]};
+        lane_bits[lane] <= shift[3:0];
+      end
+    end
+  end
+
+  assign fwd_clk_bits = 4'b0101;
+
+endmodule
