@@ -1,0 +1,327 @@
+// Word-for-word test of the six tracklet matchers against the model's vectors.
+module tb_tracklet_matcher;
+  import barwing_pkg::*;
+
+  localparam real PERIOD_NS = 11.111;
+
+  logic clk = 0;
+  always #(PERIOD_NS / 2) clk = ~clk;
+
+  int    passed [SECTORS];
+  int    failed [SECTORS];
+  bit    done   [SECTORS];
+
+  for (genvar sector = 0; sector < SECTORS; sector++) begin : lanes
+    match_lane #(.SECTOR(sector)) lane (
+      .clk, .passed(passed[sector]), .failed(failed[sector]), .done(done[sector]));
+  end
+
+  initial begin
+    int total_passed, total_failed;
+    wait (done.and());
+    total_passed = 0;
+    total_failed = 0;
+    for (int sector = 0; sector < SECTORS; sector++) begin
+      total_passed += passed[sector];
+      total_failed += failed[sector];
+    end
+    $display("tracklet_matcher: %0d passed, %0d failed", total_passed, total_failed);
+    if (total_failed != 0) $fatal(1);
+    $finish;
+  end
+
+  initial begin
+    #(PERIOD_NS * 40_000_000);
+    $display("FAIL watchdog: simulation did not finish");
+    $display("tracklet_matcher: 0 passed, 1 failed");
+    $fatal(1);
+  end
+endmodule
+
+// One matcher with its own driver, settings port model and checker.
+module match_lane
+  import barwing_pkg::*;
+#(
+  parameter int SECTOR = 0
+) (
+  input  logic  clk,
+  output int    passed,
+  output int    failed,
+  output bit    done
+);
+
+  // VECTORS
+  typedef struct {
+    byte         command;
+    logic [95:0] first;
+    logic [95:0] second;
+    logic [31:0] third;
+  } line_t;
+
+  line_t       lines [$];
+  logic [35:0] expected [$];
+  int          model_cycles [$];
+  int          model_entries [$];
+  int          model_words [$];
+  bit          measured [$];
+  int          reset_expect_index [$];
+
+  // DUT
+  logic            reset = 1;
+  logic            in_valid = 0;
+  logic            in_ready;
+  logic [35:0]     in_data = '0;
+  logic            out_valid;
+  logic            out_ready = 0;
+  logic [35:0]     out_data;
+  match_settings_t bank_old = MATCH_SETTINGS_DEFAULT;
+  match_settings_t bank_new = MATCH_SETTINGS_DEFAULT;
+  logic [31:0]     switch_frame = '0;
+  logic            switch_pending = 0;
+  logic            switched;
+
+  tracklet_matcher #(.SECTOR(SECTOR)) dut (
+    .clk, .reset, .in_valid, .in_ready, .in_data, .out_valid, .out_ready, .out_data,
+    .bank_old, .bank_new, .switch_frame, .switch_pending, .switched);
+
+  bit  pressure = 1;
+  bit  ignoring = 0;
+  int  position = 0;
+  int  reset_count = 0;
+  int  frame_ends = 0;
+  longint cycle = 0;
+  longint last_end_cycle = 0;
+  longint last_progress = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic fail(input string message);
+    failed++;
+    if (failed <= 20) $display("FAIL sector %0d cycle %0d: %s", SECTOR, cycle, message);
+  endtask
+
+  // LOAD
+  initial begin
+    int    handle, count, inject, expect_count;
+    string text;
+    line_t item;
+    bit    measuring;
+    string directory;
+    passed = 0;
+    failed = 0;
+    done = 0;
+    if (!$value$plusargs("vectors=%s", directory)) directory = "vectors";
+    #1;
+    handle = $fopen($sformatf("%s/sector%0d.txt", directory, SECTOR), "r");
+    if (handle == 0) begin
+      fail($sformatf("vector file %s/sector%0d.txt missing", directory, SECTOR));
+      done = 1;
+    end else begin
+      measuring = 0;
+      expect_count = 0;
+      while (!$feof(handle)) begin
+        count = $fscanf(handle, "%s %h %h %h\n", text, item.first, item.second, item.third);
+        if (count != 4) begin
+          if (!$feof(handle)) fail("unparsed vector line");
+          break;
+        end
+        item.command = text[0];
+        case (item.command)
+          "E": begin expected.push_back(item.first[35:0]); expect_count++; end
+          "C": begin
+            model_cycles.push_back(item.first[31:0]);
+            model_entries.push_back(item.second[31:0]);
+            model_words.push_back(item.third);
+            measured.push_back(measuring);
+          end
+          "P": measuring = (item.first == 0);
+          "R": reset_expect_index.push_back(expect_count);
+          default: ;
+        endcase
+        item.third = (item.command == "D") ? expect_count : item.third;
+        lines.push_back(item);
+      end
+      $fclose(handle);
+      if (lines.size() == 0 || lines[$].command != "Q") fail("vector file not complete");
+      if ($test$plusargs("inject_error") && SECTOR == 0 && expected.size() > 10)
+        expected[10] = expected[10] ^ 36'h1;
+    end
+  end
+
+  // DRIVER
+  int index = 0;
+
+  initial begin
+    int          gap;
+    int          resets;
+    int          accepted;
+    int          reset_after;
+    #2;
+    repeat (5) @(posedge clk);
+    reset <= 0;
+    index = 0;
+    resets = 0;
+    while (!done && index < lines.size()) begin
+      line_t item;
+      item = lines[index];
+      case (item.command)
+        "W": begin
+          gap = pressure ? ($urandom_range(0, 9) < 3 ? $urandom_range(1, 4) : 0) : 0;
+          repeat (gap) @(posedge clk);
+          in_valid <= 1;
+          in_data <= item.first[35:0];
+          do @(posedge clk); while (!in_ready);
+          in_valid <= 0;
+          accepted++;
+          if (ignoring && accepted == reset_after) begin
+            while (lines[index + 1].command != "R") index++;
+          end
+        end
+        "S": begin
+          wait (!switch_pending);
+          @(posedge clk);
+          bank_new <= item.second[$bits(match_settings_t)-1:0];
+          switch_frame <= item.third;
+          switch_pending <= 1;
+        end
+        "B": begin
+          wait (!switch_pending);
+          @(posedge clk);
+          bank_old <= item.first[$bits(match_settings_t)-1:0];
+        end
+        "D": begin
+          while (position < item.third && !done) @(posedge clk);
+          repeat (40) @(posedge clk);
+          if (out_valid) fail("entry offered beyond the expected ones");
+        end
+        "P": pressure = (item.first != 0);
+        "Z": begin
+          ignoring = 1;
+          accepted = 0;
+          reset_after = $urandom_range(3, 60);
+        end
+        "R": begin
+          // reset in mid-traffic, then offer the next word in the first cycle after it
+          repeat ($urandom_range(0, 30)) @(posedge clk);
+          reset <= 1;
+          repeat (item.first[7:0] + 1) @(posedge clk);
+          position = reset_expect_index[resets];
+          resets++;
+          ignoring = 0;
+          reset_count++;
+          in_valid <= 1;
+          in_data <= lines[index + 1].first[35:0];
+          reset <= 0;
+          index++;
+          do @(posedge clk); while (!in_ready);
+          in_valid <= 0;
+        end
+        "Q": begin
+          while (position < expected.size() && !done) @(posedge clk);
+          repeat (100) @(posedge clk);
+          if (out_valid) fail("entry offered after the last expected one");
+          if (reset_count != reset_expect_index.size()) fail("reset not run");
+          report_cycles();
+          done = 1;
+        end
+        default: ;
+      endcase
+      index++;
+      last_progress = cycle;
+    end
+  end
+
+  // SETTINGS PORT MODEL
+  int capture_age = 0;
+  int pending_low = 0;
+
+  always @(posedge clk) begin
+    capture_age <= switch_pending ? capture_age + 1 : 0;
+    pending_low <= switch_pending ? 0 : pending_low + 1;
+    if (switch_pending && switched && capture_age >= 4) begin
+      bank_old <= bank_new;
+      switch_pending <= 0;
+    end
+    if (!switch_pending && pending_low > 4 && switched && !reset)
+      fail("switched stays high while no switch is pending");
+  end
+
+  // CHECKER
+  always @(posedge clk) begin
+    if (reset) begin
+      if (in_ready) fail("in_ready high in reset");
+      if (out_valid) fail("out_valid high in reset");
+    end
+    out_ready <= pressure ? ($urandom_range(0, 9) < 7) : 1'b1;
+    if (!reset && out_valid && out_ready) begin
+      if (ignoring) begin
+        // entries of frames in flight at the reset are not compared
+      end else if (position >= expected.size()) begin
+        fail($sformatf("unexpected entry %09h", out_data));
+      end else begin
+        if (out_data === expected[position]) passed++;
+        else fail($sformatf("entry %0d: got %09h, expected %09h", position, out_data,
+                            expected[position]));
+        if (expected[position][35:34] == ENTRY_END) begin
+          record_end();
+        end
+        position++;
+      end
+      last_progress = cycle;
+    end
+    if (!done && cycle - last_progress > 200_000) begin
+      fail($sformatf("no progress for 200000 cycles at entry %0d of %0d (line %0d %c, in_valid %b, in_ready %b, out_valid %b, switch_pending %b)",
+                     position, expected.size(), index, lines[index].command, in_valid, in_ready,
+                     out_valid, switch_pending));
+      done = 1;
+    end
+  end
+
+  // LOOP CYCLES
+  longint interval [$];
+  int     interval_frame [$];
+
+  function automatic void record_end();
+    if (frame_ends < measured.size() && measured[frame_ends] && frame_ends > 0 &&
+        measured[frame_ends - 1]) begin
+      interval.push_back(cycle - last_end_cycle);
+      interval_frame.push_back(frame_ends);
+    end
+    last_end_cycle = cycle;
+    frame_ends++;
+  endfunction
+
+  task automatic report_cycles();
+    longint sum_interval, sum_model, sum_bound, worst;
+    int frame;
+    sum_interval = 0;
+    sum_model = 0;
+    sum_bound = 0;
+    worst = -1000;
+    if (interval.size() == 0) begin
+      fail("no frames measured for loop cycles");
+      return;
+    end
+    foreach (interval[index]) begin
+      frame = interval_frame[index];
+      sum_interval += interval[index];
+      sum_model += model_cycles[frame];
+      sum_bound += max3(model_cycles[frame] + 16, model_entries[frame], model_words[frame]);
+      if (interval[index] - model_cycles[frame] > worst) worst = interval[index] - model_cycles[frame];
+    end
+    $display("sector %0d: %0d back-to-back frames, %0d mclk cycles against %0d model loop cycles (mean %.1f against %.1f, worst excess %0d)",
+             SECTOR, interval.size(), sum_interval, sum_model,
+             real'(sum_interval) / interval.size(), real'(sum_model) / interval.size(), worst);
+    if (sum_interval <= sum_bound) passed++;
+    else fail($sformatf("frames take %0d cycles, beyond model cost plus 16 per frame (%0d)",
+                        sum_interval, sum_bound));
+  endtask
+
+  function automatic int max3(input int a, input int b, input int c);
+    int result = a;
+    if (b > result) result = b;
+    if (c > result) result = c;
+    return result;
+  endfunction
+
+endmodule
