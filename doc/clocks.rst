@@ -62,16 +62,19 @@ wclk    board reset, ULC not locked, SOFT_RESET bit 0
 wclk_r  board reset, URC not locked, SOFT_RESET bit 1
 sclk    board reset, LRC not locked, SOFT_RESET bit 2
 mclk    board reset, LLC not locked, SOFT_RESET bit 3
-rclk    board reset, ULC not locked
+rclk    board reset, ULC not locked, SOFT_RESET bit 4 (16 rclk cycles)
 ======  ===============================================================
 
 Registers that must survive a reset of their domain are reset by the board
 reset alone, released in that domain's clock (``*_board_rst``). They are the
 settings banks of both settings ports, the framer's expected frame number and
 sector, the frame timer's last slot number, and in rclk the staged settings,
-COMMIT, SKEW and SPY_CONTROL. The framer's word pipeline, the 8b/10b encoders
-and the lane gearboxes also run on the board reset alone. A wclk reset then
-loses no word that the framer has already scheduled, and the lanes keep their
+COMMIT, SKEW, SPY_CONTROL and the stretcher of SOFT_RESET bit 4. The stretcher
+must survive the reset it drives. It holds the rclk reset for 16 cycles, and
+the release then takes the usual three edges. The framer's word pipeline and
+queue, its restart record (see Crossing FIFOs), the 8b/10b encoders and the
+lane gearboxes also run on the board reset alone. A wclk reset then loses no
+word that the framer has already scheduled, and the lanes keep their
 character alignment and send idles until words resume.
 
 A domain's clock may stop while its PLL is out of lock. Every handshake below
@@ -117,8 +120,17 @@ destination makes it take the pending request again, so neither side is left
 waiting.
 
 The register clock is the slowest domain, so SPI is sampled with a margin of
-four rclk cycles per SCK period. MISO changes three to four rclk cycles after
-each rising SCK edge, which is after the master has sampled it.
+four rclk cycles per SCK period. MISO changes at the third rclk edge after the
+edge that first samples SCK high, that is two to three rclk cycles (80 to
+120 ns) after the rising SCK edge, plus the output delay. That is after the
+master has sampled MISO at that edge and at least 40 ns, less the output and
+board delays, before it samples again at 6.25 MHz. A simulation at 6.25 MHz
+with the SCK phase stepped against rclk measured 82.6 to 117.6 ns.
+
+The SPI pin synchronisers keep sampling through an rclk reset, and the slave
+leaves its reset ignoring the pins until it sees cs_n high. A transaction cut
+by the reset is dropped whole, and one whose cs_n falls in the first cycle
+after the reset is taken.
 
 Crossing FIFOs
 --------------
@@ -172,11 +184,22 @@ Entries in the FIFO and an entry on rd_data are lost in a flush. The writer
 carries on with whatever it was sending, so the reader must discard up to the
 next frame start after its flushed pulse.
 
-The output framer is the reader of the six matcher output FIFOs. After its
-own reset and after every flushed pulse it drops the words it holds of the
-incomplete frame and discards entries up to and including the next status
-entry. A frame that follows a flush is therefore reported as skipped (overflow
-flag, missing-layer mask 1111) even when it arrived whole. Words that the
+The output framer is the reader of the six matcher output FIFOs. On every
+flushed pulse it drops the words it holds of the incomplete frame. What it
+does next depends on which side was reset:
+
+- After a wclk reset that is not a board reset, the matcher carries on where
+  it was, so each sector discards entries up to and including its next status
+  entry. The frame that status closes is reported as skipped (overflow flag,
+  missing-layer mask 1111) even when it arrived whole.
+- After an mclk reset alone the matcher restarts at a frame start, so the
+  first entry after the flush begins a frame and that frame is kept.
+- After the board reset every sector takes its first entry as a frame start.
+
+The framer tells the first case from the others by a register reset only by
+the board reset, which records that wclk has left reset since the board
+reset. When wclk and mclk are reset together the framer follows the first
+case and loses one whole frame per sector, which is reported. Words that the
 framer has already scheduled still leave, because its word pipeline runs on
 the board reset.
 

@@ -24,7 +24,7 @@ $(TBTOP_DIR)/verilator/tb_top: $(TBTOP_FILES) $(TBTOP_DUT) mk/tbtop.mk
 	verilator --binary --timing --no-sched-zero-delay -O2 --top-module tb_top --timescale 1ps/1ps \
 	  -Wall $(TBTOP_WAIVERS) $(TBTOP_DEFINES) -Irtl/common \
 	  --Mdir $(TBTOP_DIR)/verilator -o tb_top --build-jobs 2 \
-	  $(TBTOP_FILES) $(TBTOP_DUT)
+	  $(sort $(wildcard rtl/*.vlt rtl/*/*.vlt)) $(TBTOP_FILES) $(TBTOP_DUT)
 
 tbtop-run: tbtop-build
 	@mkdir -p $(TBTOP_DIR)/run

@@ -14,7 +14,7 @@ module register_bus
   output logic                            spi_miso_enable,
 
   input  logic [3:0]                      pll_lock,          // ULC, URC, LRC, LLC, not synchronised
-  output logic [3:0]                      soft_reset,        // wclk, wclk_r, sclk, mclk
+  output logic [4:0]                      soft_reset,        // wclk, wclk_r, sclk, mclk, rclk
 
   output logic [4:0]                      spy_select,
   output logic [11:0]                     spy_address,
@@ -159,18 +159,23 @@ module register_bus
 
   // CONTROL AND STICKY STATUS
   logic [11:0] spy_address_register;
+  logic [3:0]  domain_reset;
   logic        sticky_refused;
   logic        sticky_late;
+  logic        late_event;
+  logic        status_clear;
   logic        commit;
   logic        wclk_busy, wclk_done, wclk_late;
   logic        mclk_busy, mclk_done, mclk_late;
 
-  assign busy   = wclk_busy || mclk_busy;
-  assign commit = write && write_address == ADDRESS_COMMIT && !busy;
+  assign busy         = wclk_busy || mclk_busy;
+  assign commit       = write && write_address == ADDRESS_COMMIT && !busy;
+  assign late_event   = (wclk_done && wclk_late) || (mclk_done && mclk_late);
+  assign status_clear = write && write_address == ADDRESS_STATUS_CLEAR;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      soft_reset           <= '0;
+      domain_reset         <= '0;
       spy_select           <= '0;
       spy_address_register <= '0;
       spy_freeze_now       <= 1'b0;
@@ -181,8 +186,8 @@ module register_bus
       spy_freeze_now <= write && write_address == ADDRESS_SPY_CONTROL && write_data[2];
       spy_release    <= write && write_address == ADDRESS_SPY_CONTROL && write_data[3];
 
-      if (write && write_address == ADDRESS_SOFT_RESET) soft_reset <= write_data[3:0];
-      if (write && write_address == ADDRESS_SPY_SELECT) spy_select <= write_data[4:0];
+      if (write && write_address == ADDRESS_SOFT_RESET) domain_reset <= write_data[3:0];
+      if (write && write_address == ADDRESS_SPY_SELECT) spy_select   <= write_data[4:0];
 
       if (write && write_address == ADDRESS_SPY_ADDRESS) begin
         spy_address_register <= write_data[11:0];
@@ -190,15 +195,34 @@ module register_bus
         spy_address_register <= spy_address_register + 1'b1;
       end
 
-      if (write && write_address == ADDRESS_STATUS_CLEAR) begin
-        sticky_refused <= 1'b0;
-        sticky_late    <= 1'b0;
-      end else begin
-        if (refused)                                         sticky_refused <= 1'b1;
-        if ((wclk_done && wclk_late) || (mclk_done && mclk_late)) sticky_late <= 1'b1;
-      end
+      // An event in the cycle of a clear is kept.
+      if (refused)           sticky_refused <= 1'b1;
+      else if (status_clear) sticky_refused <= 1'b0;
+      if (late_event)        sticky_late    <= 1'b1;
+      else if (status_clear) sticky_late    <= 1'b0;
     end
   end
+
+  // REGISTER CLOCK SOFT RESET
+  // The stretcher runs on the board reset alone, because the reset it drives
+  // clears the rest of the register clock domain.
+  logic [4:0] stretch;
+  logic       register_reset;
+
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) begin
+      stretch        <= '0;
+      register_reset <= 1'b0;
+    end else if (write && write_address == ADDRESS_SOFT_RESET && write_data[4]) begin
+      stretch        <= 5'd16;
+      register_reset <= 1'b1;
+    end else begin
+      if (stretch != '0) stretch <= stretch - 1'b1;
+      register_reset <= stretch > 5'd1;
+    end
+  end
+
+  assign soft_reset = {register_reset, domain_reset};
 
   assign spy_address = spy_address_register;
 
@@ -278,7 +302,7 @@ module register_bus
       unique case (address)
         ADDRESS_ID:          read_data <= ID_VALUE;
         ADDRESS_STATUS:      read_data <= status_word;
-        ADDRESS_SOFT_RESET:  read_data <= {28'd0, soft_reset};
+        ADDRESS_SOFT_RESET:  read_data <= {28'd0, domain_reset};
         ADDRESS_FRAME:       read_data <= slot_seen;
         ADDRESS_COMMIT:      read_data <= commit_frame;
         ADDRESS_SPY_CONTROL: read_data <= {30'd0, spy_enables};

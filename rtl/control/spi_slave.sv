@@ -32,8 +32,11 @@ module spi_slave (
   logic [15:0] word_address;             // word being shifted out
 
   // PIN SYNCHRONISERS
-  sync_bit #(.WIDTH(3), .RESET_VALUE(3'b010)) pin_sync (
-    .clk, .rst,
+  // These keep sampling through a register clock reset, which leaves the slave
+  // ignoring the pins until cs_n is seen high. A transaction cut by the reset
+  // is then dropped, and one that starts as the reset ends is taken whole.
+  sync_bit #(.WIDTH(3)) pin_sync (
+    .clk, .rst(1'b0),
     .async_in({spi_sck, spi_cs_n, spi_mosi}),
     .sync_out({sck, cs_n, mosi})
   );
@@ -49,7 +52,7 @@ module spi_slave (
   // TRANSACTION
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      phase         <= COMMAND;
+      phase         <= IGNORE;
       reading       <= 1'b0;
       bit_count     <= '0;
       shift_in      <= '0;

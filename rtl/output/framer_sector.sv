@@ -7,6 +7,7 @@ module framer_sector
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     board_rst,      // board reset only, released in clk
 
   input  logic                     in_valid,
   output logic                     in_ready,
@@ -16,20 +17,21 @@ module framer_sector
   input  logic                     in_flushed,
 
   input  logic [31:0]              head_expected,  // frame number this sector is compared with
-  output logic                     head_valid,     // head and action are current
+  output logic                     head_valid,     // head is current
   output logic [31:0]              head_first,
-  output logic                     action_drop,    // head lies below head_expected
   output logic                     action_skip,    // head starts above head_expected
-  output logic                     action_frame,   // sector frame with words at head_expected
-  output logic                     action_end,     // end-of-frame word, then drop the head
-  output logic                     action_run,     // end-of-frame word, head stays
+  output logic                     action_frame,   // sector frame with two words or more at head_expected
+  output logic                     action_single,  // sector frame with one word at head_expected
+  output logic                     action_leave,   // an end-of-frame word goes out with this action
+  output logic                     action_pop,     // the head is dropped with this action
   output flags_t                   head_flags,
   output logic [3:0]               head_missing,
   output logic [$clog2(DEPTH)-1:0] head_words,
   input  logic                     head_pop,       // drops the head frame and its words
 
-  input  logic [$clog2(DEPTH)-1:0] word_offset,    // within the head frame
-  output logic [31:0]              word_data       // two cycles after word_offset
+  input  logic [$clog2(DEPTH)-2:0] pair_offset,    // word pair within the head frame
+  output logic [1:0][31:0]         word_data,      // even and odd word, two cycles after pair_offset
+  output logic                     word_swap       // the odd word comes first
 );
 
   localparam int ADDR = $clog2(DEPTH);
@@ -44,14 +46,16 @@ module framer_sector
     logic [ADDR-1:0] words;
   } frame_t;
 
-  logic [31:0]     memory [DEPTH];
+  // A word is never read in the cycle in which it is written, so the RAMs
+  // need no collision logic.
+  (* no_rw_check *) logic [31:0] memory_even [DEPTH/2];
+  (* no_rw_check *) logic [31:0] memory_odd  [DEPTH/2];
   frame_t          frames [FRAMES];
 
   logic [ADDR:0]   write_pointer;
   logic [ADDR:0]   read_pointer;       // first word of the head frame
   logic [ADDR-1:0] partial;            // words of the frame being received
   logic            truncated;
-  logic            discarding;
   logic [31:0]     end_number;
   logic [SLOT:0]   frame_write;
   logic [SLOT:0]   frame_read;
@@ -80,6 +84,34 @@ module framer_sector
     end
   end
 
+  // RESTART
+  // A word clock reset leaves the matcher where it was, so the first entries
+  // after the flush can belong to a cut frame. Each sector then discards up to
+  // and including the next status entry. After the board reset, and after a
+  // flush that only the matcher's reset caused, the first entry starts a frame.
+  logic released;                      // from the first cycle after a reset
+  logic live;                          // released since the board reset
+  logic cut;
+  logic discarding;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) released <= 1'b0;
+    else     released <= 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst)     live <= 1'b0;
+    else if (released) live <= 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                                             cut <= 1'b1;
+    else if (!live)                                      cut <= 1'b0;
+    else if (take && discarding && kind == ENTRY_STATUS) cut <= 1'b0;
+  end
+
+  assign discarding = cut && live;
+
   // INPUT
   // A frame that would not fit the buffer on its own loses its further words
   // and is marked truncated, so the buffer can never fill with one partial frame.
@@ -105,87 +137,93 @@ module framer_sector
     incoming.words   = partial;
   end
 
+  // A flush drops the words of the frame being received.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       write_pointer <= '0;
       partial       <= '0;
       truncated     <= 1'b0;
-      discarding    <= 1'b1;
       end_number    <= '0;
       frame_write   <= '0;
     end else if (in_flushed) begin
       write_pointer <= write_pointer - (ADDR + 1)'(partial);
       partial       <= '0;
       truncated     <= 1'b0;
-      discarding    <= 1'b1;
-    end else if (take) begin
-      if (discarding) begin
-        if (kind == ENTRY_STATUS) discarding <= 1'b0;
-      end else begin
-        unique case (kind)
-          ENTRY_WORD: begin
-            if (store_word) begin
-              write_pointer <= write_pointer + 1'b1;
-              partial       <= partial + 1'b1;
-            end else begin
-              truncated <= 1'b1;
-            end
+    end else if (take && !discarding) begin
+      unique case (kind)
+        ENTRY_WORD: begin
+          if (store_word) begin
+            write_pointer <= write_pointer + 1'b1;
+            partial       <= partial + 1'b1;
+          end else begin
+            truncated <= 1'b1;
           end
-          ENTRY_END: end_number <= in_data[31:0];
-          ENTRY_STATUS: begin
-            frame_write <= frame_write + 1'b1;
-            partial     <= '0;
-            truncated   <= 1'b0;
-          end
-          default: ;
-        endcase
-      end
+        end
+        ENTRY_END: end_number <= in_data[31:0];
+        ENTRY_STATUS: begin
+          frame_write <= frame_write + 1'b1;
+          partial     <= '0;
+          truncated   <= 1'b0;
+        end
+        default: ;
+      endcase
     end
   end
 
+  // Even words go to one block RAM and odd words to the other, so any two
+  // consecutive words can be read in one cycle.
   always_ff @(posedge clk) begin
-    if (store_word)  memory[write_pointer[ADDR-1:0]] <= in_data[31:0];
-    if (store_frame) frames[frame_write[SLOT-1:0]]   <= incoming;
+    if (store_word && !write_pointer[0]) memory_even[write_pointer[ADDR-1:1]] <= in_data[31:0];
+    if (store_word && write_pointer[0])  memory_odd[write_pointer[ADDR-1:1]]  <= in_data[31:0];
+    if (store_frame) frames[frame_write[SLOT-1:0]] <= incoming;
   end
 
   // HEAD FRAME
-  // The head is held in a register and classified against head_expected one
-  // cycle later, which keeps the descriptor memory and the subtractors out of
-  // the scheduler's path. A popped head is replaced in the next cycle and
-  // head_valid returns one cycle after that.
+  // The head is held in a register, compared with head_expected in the next
+  // cycle and classified in the cycle after, which keeps the descriptor
+  // memory and the subtractors out of the scheduler's path. The actions are
+  // only raised while the head is current. A popped head is replaced in the
+  // next cycle and head_valid returns three cycles after that.
   frame_t      head;
   logic        head_loaded;
   logic        head_load;
+  logic        compared;
   logic        ahead;
   logic        behind;
   logic        ending;
 
-  assign head_load      = frame_write != frame_read && !head_loaded;
-  assign ahead          = $signed(head.first - head_expected) >= 0 && head.first != head_expected;
-  assign behind         = $signed(head.last - head_expected) < 0;
-  assign ending         = head.last == head_expected;
+  assign head_load = frame_write != frame_read && !head_loaded;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       frame_read   <= '0;
       head_loaded  <= 1'b0;
-      head_valid   <= 1'b0;
-      action_drop  <= 1'b0;
-      action_skip  <= 1'b0;
-      action_frame <= 1'b0;
-      action_end   <= 1'b0;
-      action_run   <= 1'b0;
+      compared     <= 1'b0;
+      ahead        <= 1'b0;
+      behind       <= 1'b0;
+      ending       <= 1'b0;
+      head_valid    <= 1'b0;
+      action_skip   <= 1'b0;
+      action_frame  <= 1'b0;
+      action_single <= 1'b0;
+      action_leave  <= 1'b0;
+      action_pop    <= 1'b0;
     end else begin
       if (head_load)     frame_read  <= frame_read + 1'b1;
       if (head_load)     head_loaded <= 1'b1;
       else if (head_pop) head_loaded <= 1'b0;
 
-      head_valid   <= head_loaded && !head_load && !head_pop;
-      action_drop  <= behind;
-      action_skip  <= !behind && ahead;
-      action_frame <= !behind && !ahead && !head.run && head.words != '0;
-      action_end   <= !behind && !ahead && (head.run ? ending : head.words == '0);
-      action_run   <= !behind && !ahead && head.run && !ending;
+      compared <= head_loaded && !head_load && !head_pop;
+      ahead    <= $signed(head.first - head_expected) >= 0 && head.first != head_expected;
+      behind   <= $signed(head.last - head_expected) < 0;
+      ending   <= head.last == head_expected;
+
+      head_valid    <= compared && !head_pop;
+      action_skip   <= compared && !head_pop && !behind && ahead;
+      action_frame  <= compared && !head_pop && !behind && !ahead && !head.run && head.words > ADDR'(1);
+      action_single <= compared && !head_pop && !behind && !ahead && !head.run && head.words == ADDR'(1);
+      action_leave  <= compared && !head_pop && !behind && (ahead || head.run || head.words <= ADDR'(1));
+      action_pop    <= compared && !head_pop && (behind || (!ahead && (head.run ? ending : head.words <= ADDR'(1))));
     end
   end
 
@@ -203,13 +241,26 @@ module framer_sector
   assign head_missing = head.missing;
   assign head_words   = head.words;
 
-  // The second register keeps the block RAM's clock-to-output delay out of
-  // the scheduler's output multiplexer.
-  logic [31:0] word_memory;
+  // WORD PAIRS
+  // Word 2 p of the head frame lies in the even RAM at half the pointer plus p
+  // when the pointer is even, and one row further on when it is odd. The
+  // second register keeps the block RAM's clock-to-output delay out of the
+  // scheduler's output multiplexer.
+  logic [ADDR-2:0] row_odd;
+  logic [ADDR-2:0] row_even;
+  logic [31:0]     data_even;
+  logic [31:0]     data_odd;
+  logic            swap;
+
+  assign row_odd  = read_pointer[ADDR-1:1] + pair_offset;
+  assign row_even = read_pointer[ADDR-1:1] + pair_offset + (ADDR - 1)'(read_pointer[0]);
 
   always_ff @(posedge clk) begin
-    word_memory <= memory[read_pointer[ADDR-1:0] + word_offset];
-    word_data   <= word_memory;
+    data_even <= memory_even[row_even];
+    data_odd  <= memory_odd[row_odd];
+    swap      <= read_pointer[0];
+    word_data <= {data_odd, data_even};
+    word_swap <= swap;
   end
 
 endmodule

@@ -2,16 +2,16 @@
 module lane_striper
   import barwing_pkg::*;
 (
-  input  logic        clk,               // wclk
-  input  logic        board_rst,         // board reset only, released in wclk
+  input  logic             clk,         // wclk
+  input  logic             board_rst,   // board reset only, released in wclk
 
-  input  logic        word_valid,
-  output logic        word_ready,
-  input  logic [31:0] word_data,
-  input  logic        held,              // synchronised hold
+  input  logic [1:0]       word_count,  // words offered, at most two
+  output logic [1:0]       word_take,
+  input  logic [1:0][31:0] word_data,   // oldest in 0
+  input  logic             held,        // synchronised hold
 
-  output logic [3:0]  lane_bits [LANES], // bit 0 sent first
-  output logic [3:0]  fwd_clk_bits
+  output logic [3:0]       lane_bits [LANES], // bit 0 sent first
+  output logic [3:0]       fwd_clk_bits
 );
 
   // PHASE
@@ -24,58 +24,91 @@ module lane_striper
   logic       encode;
 
   always_ff @(posedge clk or posedge board_rst) begin
-    if (board_rst)         phase <= '0;
-    else if (phase == 3'd4) phase <= '0;
-    else                   phase <= phase + 1'b1;
+    if (board_rst) begin
+      phase  <= '0;
+      form   <= 1'b1;
+      encode <= 1'b0;
+    end else begin
+      phase  <= (phase == 3'd4) ? 3'd0 : phase + 1'b1;
+      form   <= phase == 3'd4 || phase == 3'd1;
+      encode <= phase == 3'd0 || phase == 3'd2;
+    end
   end
-
-  assign form   = phase == 3'd0 || phase == 3'd2;
-  assign encode = phase == 3'd1 || phase == 3'd3;
 
   // WORD COLLECTOR
-  // Words are registered and precoded on entry, four tables per word instead
-  // of one per lane.
-  logic        entry_valid;
-  logic [31:0] entry_data;
-  logic        entry_take;
-  logic [17:0] word_precode [4];
-  logic [17:0] slot_precode [3][4];
-  logic [1:0]  slot_count;
-  logic [1:0]  slot_base;
-  logic [7:0]  period;
-  logic        align;
-  logic        take;
+  // Up to two words a cycle are registered and precoded on entry, four tables
+  // per word instead of one per lane. Between two periods the slots take three
+  // words in two cycles, which one word a cycle could not deliver.
+  logic [1:0]       entry_count;
+  logic [1:0][31:0] entry_data;
+  logic [17:0]      entry_precode [2][4];
+  logic [17:0]      slot_precode [3][4];
+  logic [1:0]       slot_count;
+  logic [1:0]       slot_base;
+  logic [1:0]       moved;               // entries into slots
+  logic [1:0]       left;                // entries staying
+  logic [7:0]       period;
+  logic             align;
+  logic             take;
 
-  for (genvar part = 0; part < 4; part++) begin : g_precode
-    precoder_8b10b precoder (
-      .data(entry_data[31 - 8 * part -: 8]), .k(1'b0), .precode(word_precode[part])
-    );
+  for (genvar word = 0; word < 2; word++) begin : g_word
+    for (genvar part = 0; part < 4; part++) begin : g_precode
+      precoder_8b10b precoder (
+        .data(entry_data[word][31 - 8 * part -: 8]), .k(1'b0), .precode(entry_precode[word][part])
+      );
+    end
   end
 
-  assign align      = period == 8'hFF;
-  assign take       = form && !align && !held;
-  assign slot_base  = take ? 2'd0 : slot_count;
-  assign entry_take = entry_valid && slot_base != 2'd3;
-  assign word_ready = !entry_valid || entry_take;
+  // Whether the next cycle forms a period, and whether that period is an
+  // alignment period or takes the slots, is registered a cycle ahead, so hold
+  // is seen one cycle later than it could be.
+  logic period_last;
+
+  assign period_last = (form ? period + 1'b1 : period) == 8'hFF;
+  assign slot_base   = take ? 2'd0 : slot_count;
 
   always_ff @(posedge clk or posedge board_rst) begin
     if (board_rst) begin
-      entry_valid <= 1'b0;
+      align <= 1'b0;
+      take  <= 1'b1;
+    end else begin
+      align <= period_last;
+      take  <= (phase == 3'd4 || phase == 3'd1) && !period_last && !held;
+    end
+  end
+
+  always_comb begin
+    moved     = (entry_count < 2'd3 - slot_base) ? entry_count : 2'd3 - slot_base;
+    left      = entry_count - moved;
+    word_take = (word_count < 2'd2 - left) ? word_count : 2'd2 - left;
+  end
+
+  always_ff @(posedge clk or posedge board_rst) begin
+    if (board_rst) begin
+      entry_count <= '0;
       entry_data  <= '0;
       slot_count  <= '0;
       period      <= '0;
     end else begin
-      if (word_ready) begin
-        entry_valid <= word_valid;
-        entry_data  <= word_data;
-      end
-      slot_count <= slot_base + 2'(entry_take);
+      unique case (left)
+        2'd0: entry_data <= word_data;
+        2'd1: begin
+          if (moved == 2'd1) entry_data[0] <= entry_data[1];
+          entry_data[1] <= word_data[0];
+        end
+        default: ;
+      endcase
+      entry_count <= left + word_take;
+      slot_count  <= slot_base + moved;
       if (form) period <= period + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (entry_take) slot_precode[slot_base] <= word_precode;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (moved != 2'd0 && slot_base == 2'(slot))                slot_precode[slot] <= entry_precode[0];
+      else if (moved == 2'd2 && slot_base + 1'b1 == 2'(slot)) slot_precode[slot] <= entry_precode[1];
+    end
   end
 
   // PERIOD

@@ -1,6 +1,7 @@
 // Board top level of the strip cluster and tracklet former.
 module barwing_top
-  import barwing_pkg::*;
+  import barwing_pkg::HYBRIDS, barwing_pkg::SECTORS, barwing_pkg::LANES;
+  import barwing_pkg::wclk_settings_t, barwing_pkg::match_settings_t;
 #(
   parameter int QUEUE_WORDS = barwing_pkg::QUEUE_WORDS   // smaller only in testbenches
 ) (
@@ -48,7 +49,7 @@ module barwing_top
   logic wclk_rst, wclk_r_rst, sclk_rst, mclk_rst, rclk_rst;
   logic wclk_board_rst, sclk_board_rst, mclk_board_rst, rclk_board_rst;
   logic [3:0] pll_lock;
-  logic [3:0] soft_reset;
+  logic [4:0] soft_reset;
 
   clock_reset clocks (
     .ref_clk, .board_rst_n, .soft_reset,

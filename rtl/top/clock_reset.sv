@@ -2,7 +2,7 @@
 module clock_reset (
   input  logic ref_clk,          // 40 MHz, ULC PLL input pair
   input  logic board_rst_n,
-  input  logic [3:0] soft_reset, // rclk: wclk, wclk_r, sclk, mclk
+  input  logic [4:0] soft_reset, // rclk: wclk, wclk_r, sclk, mclk, rclk
 
   output logic eclk_left,
   output logic eclk_right,
@@ -66,12 +66,12 @@ module clock_reset (
   );
 
   // LRC: SRAM CLOCK AND READ CAPTURE CLOCK
-  // CLKOS trails CLKOP by two VCO periods (2.67 ns) to centre the capture on the SRAM data eye.
+  // CLKOS trails CLKOP by four VCO periods (5.33 ns) to centre the capture on the SRAM data eye.
   (* BEL = "X124/Y94/EHXPLL_LR" *)
   EHXPLLL #(
     .CLKI_DIV(8), .CLKFB_DIV(25), .FEEDBK_PATH("CLKOP"),
     .CLKOP_DIV(6), .CLKOP_ENABLE("ENABLED"), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
-    .CLKOS_DIV(6), .CLKOS_ENABLE("ENABLED"), .CLKOS_CPHASE(7), .CLKOS_FPHASE(0)
+    .CLKOS_DIV(6), .CLKOS_ENABLE("ENABLED"), .CLKOS_CPHASE(9), .CLKOS_FPHASE(0)
   ) pll_lrc (
     .CLKI(ulc_os2), .CLKFB(lrc_op), .RST(board_rst), .STDBY(1'b0),
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
@@ -111,7 +111,7 @@ module clock_reset (
   reset_sync wclk_r_reset (.clk(wclk_r), .async_rst(board_rst || !urc_lock || soft_reset[1]), .rst(wclk_r_rst));
   reset_sync sclk_reset   (.clk(sclk),   .async_rst(board_rst || !lrc_lock || soft_reset[2]), .rst(sclk_rst));
   reset_sync mclk_reset   (.clk(mclk),   .async_rst(board_rst || !llc_lock || soft_reset[3]), .rst(mclk_rst));
-  reset_sync rclk_reset   (.clk(rclk),   .async_rst(board_rst || !ulc_lock),                  .rst(rclk_rst));
+  reset_sync rclk_reset   (.clk(rclk),   .async_rst(board_rst || !ulc_lock || soft_reset[4]), .rst(rclk_rst));
 
   reset_sync wclk_board_reset (.clk(wclk), .async_rst(board_rst), .rst(wclk_board_rst));
   reset_sync sclk_board_reset (.clk(sclk), .async_rst(board_rst), .rst(sclk_board_rst));

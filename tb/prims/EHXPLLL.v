@@ -149,7 +149,7 @@ module EHXPLLL #(
         while (next < $realtime) next = next + period;
         half = 0;
         while (own_epoch == epoch && enabled(output_index)) begin
-          #(next - $realtime);
+          if (next > $realtime) #(next - $realtime);
           clocks[output_index] = (half % 2 == 0) && own_epoch == epoch;
           half = half + 1;
           next = next + period / 2.0;

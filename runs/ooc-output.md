@@ -13,70 +13,103 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
 
 `make control-ooc` runs the same two commands into `build/control/ooc/`.
 
-## Result
+## Throughput
 
-```
-Info: Max frequency for clock 'clk': 134.57 MHz (PASS at 133.00 MHz)
-Info:               DP16KD:       6/    208     2%
-Info:           TRELLIS_FF:    2992/  83640     3%
-Info:         TRELLIS_COMB:    5126/  83640     6%
-Info:         TRELLIS_RAMW:     134/  10455     1%
-```
+The scheduler handed one word per wclk cycle to the lanes, and the lanes took
+one word per cycle. Three words per 25 ns period need 1.2 words per cycle, so
+the lanes carried 2.5 words per period, about 199 words per frame against the
+239 of the output budget. At full link load (337.8 words per frame) the
+output cleared 0.59 of the frame rate, and at one and a half times the
+average (214 words) the backlog grew without bound.
 
-The same netlist was placed with two more seeds:
+The fix moves two words per cycle from the sector buffers to the lanes:
 
-| Seed | Fmax (MHz) |
-|---|---|
-| 1 (default) | 134.57 |
-| 2 | 137.80 |
-| 3 | 143.72 |
+- Each sector buffer keeps even and odd words in two block RAMs, so the pair
+  at any position of the head frame is read in one cycle.
+- The scheduler hands on two words of a sector frame, its last word with the
+  end-of-frame word, or an end-of-frame word alone, and moves to the next
+  sector in the next cycle. A sector is visited again six cycles later at the
+  earliest, which leaves room for one more register stage in the head
+  classification.
+- The word queue takes and gives two words per cycle, and the lanes register
+  and precode two words per cycle, so the three slots of a period fill in
+  the two cycles between periods.
 
-Synthesis gives 2,876 LUT4, 578 CCU2C, 134 TRELLIS_DPR16X4 and 6 DP16KD.
-The remaining critical path runs from a sector's head register through the
-32-bit comparison with the expected frame number into the action flags.
+The build testbench `build/control/tb_framer_rate.sv` preloads all six inputs
+with 400 frames of 20 to 60 words each, decodes the lanes and counts the
+words of every period between the first and the last period with words.
 
-## How it got there
-
-The first version decided every cycle from the descriptor memory of the
-current sector: a distributed RAM read, a six-way multiplexer, two 32-bit
-subtractions and the scheduler's next state, 78.7 MHz. Every step below
-moved one stage of that or of a path it exposed into a register.
-
-| Change | Fmax (MHz) | LUT4 |
+| Figure | Before | After |
 |---|---|---|
-| first version | 78.7 | 2,935 |
-| head descriptor in a register, compared one cycle later | 98.9 | 3,218 |
-| second register behind the sector block RAMs | 104.0 | |
-| per-sector action flags, one-hot sector, remaining-word counter | 104.4 | 3,217 |
-| full flags from pointer bits instead of subtraction | 110.2 | |
-| registered room flags with one spare entry in the sector buffers | 121.0 | |
-| first-frame scan at one sector every two cycles | 123.8 | |
-| registered per-sector expected number, equality without carry chain | 140.1 | 3,318 |
-| 8b/10b table stage once per word instead of once per lane | 133.1 | 2,857 |
-| registered word entry in front of the table stage | 134.6 | 2,876 |
+| words per non-alignment period | 2.502 | 3.000 |
+| periods with three words, of the non-alignment periods | 19,765 of 39,376 | 32,838 of 32,839 |
+| words per frame (80 periods) | 199.4 | 239.07 |
+| fraction of the frame rate cleared at full link load | 0.590 | 0.708 |
+| most periods with words after hold rises (60 random pulses) | 4 | 5 |
+| periods from hold falling to the next word | 5 | 6 |
 
-The comparison against the expected number can be registered because a
-sector's expected number changes only when the scheduler leaves that sector,
-and the scheduler does not come back to it for at least five cycles. After
-the start, the scheduler waits two cycles for the flags to follow.
+The one short period after the change is the first of the window, which
+carries two words. Frames of 0 to 12 words and of 0 to 3 words also give 3.000
+words per non-alignment period. The hold figures count a period once its
+first bit leaves lane_bits two cycles or less before the hold edge, which
+stands in for the ODDRX2F. The lanes now decide one cycle ahead whether the
+next period takes the slots, so hold is seen one wclk cycle later than
+before, and the limit of eight periods still holds.
 
-The encoders were the largest item. Each full encoder took 92 LUT4, 1,104
-for the 12 lanes. The tables do not depend on the running disparity, so they
-now run on the four bytes of each word as it enters the lanes, and each lane
-keeps only the disparity stage.
+## Timing
+
+| Step | Fmax first seed (MHz) | Fmax seed 2 (MHz) | LUT4 |
+|---|---|---|---|
+| one word per cycle, as committed | 134.57 | 137.80 | 2,876 |
+| two words per cycle, first version | 127.28 | 126.81 | 4,829 |
+| head comparison in a stage of its own, registered room, even and odd swap after the sector multiplexer | 111.74 | 111.68 | 4,501 |
+| room compared ahead of the issue and selected by it | 127.93 | 125.02 | 4,495 |
+| no collision logic on the block RAMs, actions raised only while the head is current, pop formed per sector | 128.87 | 130.74 | 4,037 |
+| lane take, form and alignment registered a cycle ahead, room without the words taken in the cycle | 135.39 | 144.15 | 4,076 |
+
+```
+Info: Max frequency for clock 'clk': 135.39 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock 'clk': 144.15 MHz (PASS at 133.00 MHz)
+Info: 	              DP16KD:      12/    208     5%
+Info: 	          TRELLIS_FF:    3071/  83640     3%
+Info: 	        TRELLIS_COMB:    6426/  83640     7%
+Info: 	        TRELLIS_RAMW:     126/  10455     1%
+```
+
+The first seed is the default seed of `make control-ooc` in the first and
+last rows and `--seed 1` in the others.
+
+Synthesis gives 4,076 LUT4, 624 CCU2C, 126 TRELLIS_DPR16X4 and 12 DP16KD.
+The critical path on the default seed now runs from a sector buffer's input
+state through in_ready into the write enable of its frame descriptor RAM
+(7.39 ns).
+
+The third step failed because the registered room still waited for the
+lanes' take of the same cycle, which starts at the period phase and the hold
+synchroniser. Leaving the take out makes the room one cycle late, which costs
+nothing in simulation with the 8-entry queue. Yosys had also built read
+collision logic for every sector RAM (42 LUT4 and 74 flip-flops each). A word
+is never read in the cycle in which it is written, so the RAMs carry
+`no_rw_check`.
+
+## Restart of a sector
+
+After a wclk reset that is not a board reset, each sector discards its
+entries up to and including the next status entry, because the matcher may
+be in the middle of a frame. After an mclk reset alone the flush drops the
+words of the incomplete frame and the next entry begins a frame. After the
+board reset the first entry begins a frame. The framer used to discard
+through the next status entry in all three cases, which also lost the first
+frame after the board reset.
 
 ## Open
 
-- 2,876 LUT4 plus 134 distributed RAM slices is above the 2,500 LUT estimate
-  of the plan for the framer. The descriptor memories (six of 8 x 83 bits)
-  and the 32-bit comparisons are the next candidates.
-- The scheduler moves at most one word per wclk cycle, 100 M words per
-  second, against the lanes' 119.5 M (three words per period less the
-  alignment periods). A simulation with all six inputs preloaded sent 7,103
-  words in 7,125 cycles. At full load this gives about 200 words per frame
-  against the matchers' 0.56 of the frame rate, so the matchers stay the
-  slower stage.
-- The margin at 133 MHz is 1.2 % on the default seed. Only the three seeds above were run.
+- The framer now takes 4,076 LUT4 and 12 DP16KD against the plan's 2,500 and
+  8. Each of the 12 block RAMs is half used (256 words of 512).
+- Only the default seed and seed 2 were placed. The margin at 133 MHz is
+  1.8 % on the default seed.
 - Input and output ports are not timed out of context. In the full design
   in_ready depends combinationally on in_data and feeds the crossing FIFO's
   read enable.
+- The rate and hold figures come from the build testbenches, which are not
+  in the repository.
