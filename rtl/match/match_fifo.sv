@@ -2,13 +2,16 @@
 module match_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16,
-  parameter bit BLOCK = 1'b0
+  parameter bit BLOCK = 1'b0,
+  parameter bit COMMIT = 1'b0
 ) (
   input  logic                   clk,
   input  logic                   reset,
 
   input  logic                   push,
   input  logic [WIDTH-1:0]       push_data,
+  input  logic                   commit,      // with COMMIT, push ends a unit
+  input  logic                   rewind,      // with COMMIT, discard the open unit
 
   input  logic                   pop,
   output logic                   head_valid,
@@ -20,11 +23,12 @@ module match_fifo #(
   localparam int AW = $clog2(DEPTH);
 
   logic [AW:0]      write_pointer;
+  logic [AW:0]      commit_pointer;
   logic [AW:0]      read_pointer;
   logic             stored;
   logic             fetch;
 
-  assign stored = write_pointer != read_pointer;
+  assign stored = commit_pointer != read_pointer;
 
   if (BLOCK) begin : g_block
     // Block RAM output is slow, so a fabric register holds the head.
@@ -79,9 +83,24 @@ module match_fifo #(
       write_pointer <= '0;
       read_pointer  <= '0;
     end else begin
-      if (push) write_pointer <= write_pointer + 1'b1;
+      if (COMMIT && rewind) write_pointer <= commit_pointer;
+      else if (push) write_pointer <= write_pointer + 1'b1;
       if (fetch) read_pointer <= read_pointer + 1'b1;
     end
+  end
+
+  // Entries are written as they come but read only up to the last commit.
+  if (COMMIT) begin : g_commit
+    always_ff @(posedge clk or posedge reset)
+      if (reset) commit_pointer <= '0;
+      else if (push && commit && !rewind) commit_pointer <= write_pointer + 1'b1;
+  end else begin : g_plain
+    assign commit_pointer = write_pointer;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_commit;
+    assign unused_commit = commit ^ rewind;
+    /* verilator lint_on UNUSEDSIGNAL */
   end
 
 endmodule

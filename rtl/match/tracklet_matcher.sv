@@ -58,7 +58,7 @@ module tracklet_matcher
 
   logic        queue_room;
   logic        take_header, take_data, take_trailer, take_run_start, take_run_end, take_other;
-  logic        short_frame;
+  logic        drop;
   logic        consume, fill_step, advance;
 
   // RECORD ENGINE
@@ -98,10 +98,8 @@ module tracklet_matcher
     consume   = 1'b0;
     fill_step = 1'b0;
     advance   = 1'b0;
-    if (load_state == LOAD_FRAME) begin
-      if (layer[2]) begin
-        consume = buffered != 2'd0;
-      end else if (layer_done) begin
+    if (load_state == LOAD_FRAME && !layer[2]) begin
+      if (layer_done) begin
         if (layer[1:0] == 2'd0 || fill[6]) advance = 1'b1;
         else fill_step = 1'b1;
       end else if (buffered != 2'd0) begin
@@ -113,7 +111,7 @@ module tracklet_matcher
 
   assign fill_value = layer_done ? layer_count : index;
   assign fill_last  = fill_step ? 2'd3 : head_bin[1:0];
-  assign bin_write  = fill_step || (consume && !layer[2] && need_fill && head_bin[1:0] == 2'd3);
+  assign bin_write  = fill_step || (consume && need_fill && head_bin[1:0] == 2'd3);
 
   logic [3:0] fill_mask;
   assign fill_mask = (4'b1111 << fill[1:0]) & (4'b1111 >> (2'd3 - fill_last));
@@ -123,8 +121,6 @@ module tracklet_matcher
   end
 
   // INPUT HANDSHAKE
-  assign short_frame    = load_state == LOAD_FRAME && in_valid && !is_data && !layer[2]
-                          && !layer_done && buffered == 2'd0;
   assign take_header    = load_state == LOAD_IDLE && is_header && !bank_busy[load_bank]
                           && queue_room;
   assign take_run_start = load_state == LOAD_IDLE && is_run_start && queue_room;
@@ -139,6 +135,16 @@ module tracklet_matcher
   logic accept;
   assign accept = in_valid && in_ready;
 
+  // CUT FRAMES
+  // A frame start, a run end or an early trailer inside a frame, any word but the run end
+  // inside a run, and records beyond the header's counts all drop the partial frame. The word
+  // is left for the idle state, which starts the next frame or discards up to it.
+  assign drop = load_state == LOAD_FRAME
+                && (in_valid && (is_header || is_run_start || is_run_end
+                                 || (is_trailer && !layer[2] && !layer_done && buffered == 2'd0))
+                    || layer[2] && buffered != 2'd0)
+                || load_state == LOAD_RUN && in_valid && !is_run_end;
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       load_state <= LOAD_IDLE;
@@ -149,9 +155,11 @@ module tracklet_matcher
       if (accept && take_run_start) load_state <= LOAD_RUN;
       if (accept && (take_trailer || take_run_end)) load_state <= LOAD_IDLE;
       if (accept && take_trailer) load_bank <= ~load_bank;
+      if (drop) load_state <= LOAD_IDLE;
 
-      buffered <= buffered - {1'b0, consume}
-                  + (accept && take_data ? (word_second_valid ? 2'd2 : 2'd1) : 2'd0);
+      if (drop) buffered <= 2'd0;
+      else buffered <= buffered - {1'b0, consume}
+                       + (accept && take_data ? (word_second_valid ? 2'd2 : 2'd1) : 2'd0);
     end
   end
 
@@ -183,11 +191,6 @@ module tracklet_matcher
       own_total <= 8'd0;
       fill      <= 7'd0;
     end else begin
-      if (short_frame) begin
-        for (int l = 0; l < LAYERS; l++)
-          if (l == int'(layer[1:0])) load_count[l] <= index;
-          else if (l > int'(layer[1:0])) load_count[l] <= 6'd0;
-      end
       if (advance) begin
         layer <= layer + 3'd1;
         index <= 6'd0;
@@ -197,7 +200,7 @@ module tracklet_matcher
         fill      <= {fill[6:2], 2'b00} + 7'd4;
         fill_lane <= fill_next;
       end
-      if (consume && !layer[2]) begin
+      if (consume) begin
         index <= index + 6'd1;
         if (need_fill) begin
           fill      <= {1'b0, head_bin} + 7'd1;
@@ -229,7 +232,7 @@ module tracklet_matcher
       store_write <= 1'b0;
       bin_write_q <= 1'b0;
     end else begin
-      store_write <= consume && !layer[2] && (layer[1:0] != 2'd0 || head_own);
+      store_write <= consume && (layer[1:0] != 2'd0 || head_own);
       bin_write_q <= bin_write;
     end
   end
@@ -247,13 +250,14 @@ module tracklet_matcher
 
   // OUTPUT QUEUE
   // One queue keeps the loader's order: a frame is a header mark, its own records and a
-  // trailer mark, and a run is a start mark and an end mark.
+  // trailer mark, and a run is a start mark and an end mark. The output sees a frame only
+  // once its last mark is written, and a dropped frame is wound back out of the queue.
   localparam logic [1:0] MARK_RECORD = 2'b00;
   localparam logic [1:0] MARK_FIRST  = 2'b01;
   localparam logic [1:0] MARK_FRAME  = 2'b10;
   localparam logic [1:0] MARK_RUN    = 2'b11;
 
-  logic        queue_push, queue_push_q;
+  logic        queue_push, queue_push_q, queue_commit_q, queue_rewind_q;
   logic [35:0] queue_data, queue_data_q;
   logic [35:0] queue_head;
   logic        queue_head_valid, queue_pop;
@@ -266,12 +270,20 @@ module tracklet_matcher
     else if (accept && take_run_start) queue_data = {MARK_FIRST, 2'b01, in_data[31:0]};
     else if (accept && take_trailer) queue_data = {MARK_FRAME, 1'b0, in_data[32:0]};
     else if (accept && take_run_end) queue_data = {MARK_RUN, 1'b0, in_data[32:0]};
-    else queue_push = consume && !layer[2] && head_own;
+    else queue_push = consume && head_own;
   end
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) queue_push_q <= 1'b0;
-    else queue_push_q <= queue_push;
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      queue_push_q   <= 1'b0;
+      queue_commit_q <= 1'b0;
+      queue_rewind_q <= 1'b0;
+    end else begin
+      queue_push_q   <= queue_push;
+      queue_commit_q <= accept && (take_trailer || take_run_end);
+      queue_rewind_q <= drop;
+    end
+  end
 
   always_ff @(posedge clk) queue_data_q <= queue_data;
 
@@ -280,9 +292,10 @@ module tracklet_matcher
   assign unused_mark = queue_head[33];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  match_fifo #(.WIDTH(36), .DEPTH(QUEUE_DEPTH), .BLOCK(1'b1)) output_queue (
+  match_fifo #(.WIDTH(36), .DEPTH(QUEUE_DEPTH), .BLOCK(1'b1), .COMMIT(1'b1)) output_queue (
     .clk, .reset,
     .push(queue_push_q), .push_data(queue_data_q),
+    .commit(queue_commit_q), .rewind(queue_rewind_q),
     .pop(queue_pop), .head_valid(queue_head_valid), .head_data(queue_head),
     .used(queue_used));
 
@@ -367,6 +380,7 @@ module tracklet_matcher
   match_fifo #(.WIDTH(33), .DEPTH(TRACKLET_DEPTH)) tracklet_queue (
     .clk, .reset,
     .push(result_valid), .push_data({result_end, result_word}),
+    .commit(1'b0), .rewind(1'b0),
     .pop(tracklet_pop), .head_valid(tracklet_head_valid), .head_data(tracklet_head),
     .used(tracklet_used));
 

@@ -16,31 +16,49 @@ The loop cost in the specification is rewritten for the sequential loop (4 cycle
 
 ## Result
 
-| Figure | Parallel loop | Sequential loop |
-|---|---|---|
-| Logic cells (TRELLIS_COMB) | 7,941 | 2,137 |
-| Flip-flops | 5,031 | 1,514 |
-| Distributed RAM (TRELLIS_RAMW) | 197 | 21 |
-| DP16KD | 9 | 4 |
-| MULT18X18D | 10 | 4 |
-| Fmax seed 1 (MHz) | 129.60 | 145.16 |
-| Fmax seed 2 (MHz) | 125.19 | 129.62 |
-| Fmax seed 3 (MHz) | 130.24 | 141.06 |
-| Fmax seed 4 (MHz) | 126.92 | 136.00 |
+| Figure | Parallel loop | Sequential loop | With cut-frame drop |
+|---|---|---|---|
+| Logic cells (TRELLIS_COMB) | 7,941 | 2,137 | 2,146 |
+| Flip-flops | 5,031 | 1,514 | 1,526 |
+| Distributed RAM (TRELLIS_RAMW) | 197 | 21 | 21 |
+| DP16KD | 9 | 4 | 4 |
+| MULT18X18D | 10 | 4 | 4 |
+| Fmax seed 1 (MHz) | 129.60 | 145.16 | 141.12 |
+| Fmax seed 2 (MHz) | 125.19 | 129.62 | 135.91 |
+| Fmax seed 3 (MHz) | 130.24 | 141.06 | 142.23 |
+| Fmax seed 4 (MHz) | 126.92 | 136.00 | 138.01 |
 
-All four seeds meet 120 MHz after routing. Six matchers now take about 12,800 logic cells against 10,800 LUTs in the plan's estimate.
+All four seeds meet 120 MHz after routing. Six matchers now take about 12,900 logic cells against 10,800 LUTs in the plan's estimate.
 
 ```
 Info: 	              DP16KD:       4/    208     1%
 Info: 	          MULT18X18D:       4/    156     2%
-Info: 	          TRELLIS_FF:    1514/  83640     1%
-Info: 	        TRELLIS_COMB:    2137/  83640     2%
+Info: 	          TRELLIS_FF:    1526/  83640     1%
+Info: 	        TRELLIS_COMB:    2146/  83640     2%
 Info: 	        TRELLIS_RAMW:      21/  10455     0%
-Info: Max frequency for clock 'clk': 129.62 MHz (PASS at 120.00 MHz)
-Info: 2.02 ns logic, 5.70 ns routing
+Info: Max frequency for clock 'clk': 135.91 MHz (PASS at 120.00 MHz)
+Info: 2.21 ns logic, 5.14 ns routing
 ```
 
-The worst path of seed 2 is in the loader, from the layer register through the output queue fill count to the enable of the record counts of a cut frame.
+The worst path of seed 2 is in the loader, from the bin fill register through the bin compare to the enable of the own record index.
+
+## Cut frames
+
+The first sequential version shortened a frame whose trailer came early, cutting the record counts to what had arrived. It never accepted a header or run start inside a frame, nor any word but a run end inside a run, so a read FIFO flush that cut a frame (an sclk reset) stopped the matcher for good. The output also streamed the cluster words of a frame while it was being loaded, so a cut frame had already sent some of them.
+
+Any word out of place now drops the partial frame. This covers a header, run start or run end inside a frame, a trailer before the last record, records beyond the header's counts and any word but the run end inside a run. The loader returns to idle without taking the word, and the idle state starts the next frame with it or discards up to the next header or run start, as after a reset. The output queue is still written in loader order but is read only up to the last trailer or run end mark, and a dropped frame is wound back to that mark. A cut frame therefore sends no entry at all, and the framer reports its number as skipped. The cluster words of a frame now leave once its trailer is loaded, which is never later than the loop can start on it.
+
+A second testbench outside the repository drives directed streams with a gap list per word and compares the entries and the loop cycles of every frame with the model. It offers idle garbage on `in_data` while `in_valid` is low, fails on `in_ready` during reset and offers the next word in the first cycle after each reset.
+
+| Streams | Content | Previous loader | Current loader |
+|---|---|---|---|
+| 6 | empty frames, trailer 1 to 70 cycles after the header, then back to back with runs | pass | pass |
+| 6 | all 256 shapes of 0 to 3 records per layer, back to back and with one-cycle gaps | pass | pass |
+| 40 | short frames and runs, back to back or with short gaps, 20 with output stalls | pass | pass |
+| 30 | cut frames and runs, out-of-place words, 10 with output stalls | 30 fail | pass |
+| 26 | reset inside a frame or run, rest of it after the reset, 6 with output stalls | 26 fail | pass |
+
+The 44 random streams described under Loop cycles (8 of them with resets in mid-traffic) pass again, and so do the loop cycles of every frame.
 
 ## Loop cycles
 
@@ -62,4 +80,5 @@ A testbench outside the repository compared the output entries word for word wit
 - A dense frame (all records of a layer inside one window) costs up to about 63 x 63 pairs for each x3, far more than the parallel loop. Such frames are not expected at the specified loads and end in overflow runs through the queue.
 - nextpnr-ecp5 reports setup only, so hold was not checked out of context. yosys does not pack the multiplier pipeline registers, so each product is registered in the fabric.
 - The committed cases in tests/cases record the old loop cost in meta.json (`matcher_cycles`), so the model's case test fails until `make model-cases` rewrites them. Nothing else in them changes.
-- `make unit-match` builds its testbench against this matcher but stops at the first header of every sector (0 passed, 6 failed), as it did with the parallel loop. Its driver tests `in_ready` after the clock edge that takes a word, when the loader has already moved on and lowered it, so it waits for ever on a word that was taken.
+- `make unit-match` fails (0 passed, 6 failed) because of a race in its driver, not in the matcher. Verilator 5.046 executes the nonblocking assignments of the driver's initial block as blocking ones (warning INITIALDLY), so a word offered right after an edge is sampled by the matcher at that same edge, while the driver tests `in_ready` one edge later. The matcher takes a header, then finds it again inside the frame. A copy of the testbench that drives one nanosecond after the edge (five assignments changed) passes 222,189 checks with no failure against the previous and the current matcher, and reports the planted error.
+- The two testbenches that compare the matcher with the model are kept outside the repository, so CI does not run them.
