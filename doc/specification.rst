@@ -450,6 +450,12 @@ For every sector frame the matcher sends, in order: one cluster word per own
 record, in layer and position order; one tracklet word per tracklet in loop
 order; then the frame end. An overflow run passes through as one run entry.
 
+A frame or run that is cut by a flush of the read FIFO, or ended by any word
+out of place (a header, run start or run end inside a frame, a trailer before
+the last record, extra records), sends no entry at all. The matcher then
+discards words up to the next header or run start, as it also does after its
+own reset. The framer reports the lost number as skipped.
+
 Output words
 ------------
 
