@@ -123,9 +123,16 @@ module centroid #(
     payload_4  <= payload_3;
   end
 
-  // STAGE 5: OFFSET AND POSITION
-  logic [6:0] span;
-  logic [6:0] offset;
+  // STAGE 5: OFFSET
+  // The quotient register sits by the multiplier, often far from the rest, so the clamp and
+  // the position add take a stage each.
+  logic [6:0]         span;
+  logic [6:0]         offset;
+  logic               valid_5;
+  logic [6:0]         offset_5;
+  logic [9:0]         start_5;
+  logic               long_5;
+  logic [PAYLOAD-1:0] payload_5;
 
   always_comb begin
     span = {size_4 - 3'd1, 4'd0};
@@ -138,9 +145,17 @@ module centroid #(
   end
 
   always_ff @(posedge clk) begin
-    out_position <= {start_4, 4'd0} + {7'd0, offset};
-    out_long     <= size_4 >= 3'd4;
-    out_payload  <= payload_4;
+    offset_5  <= offset;
+    start_5   <= start_4;
+    long_5    <= size_4 >= 3'd4;
+    payload_5 <= payload_4;
+  end
+
+  // STAGE 6: POSITION
+  always_ff @(posedge clk) begin
+    out_position <= {start_5, 4'd0} + {7'd0, offset_5};
+    out_long     <= long_5;
+    out_payload  <= payload_5;
   end
 
   // VALID PIPELINE
@@ -150,13 +165,15 @@ module centroid #(
       valid_2   <= 1'b0;
       valid_3   <= 1'b0;
       valid_4   <= 1'b0;
+      valid_5   <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       valid_1   <= in_valid;
       valid_2   <= valid_1;
       valid_3   <= valid_2;
       valid_4   <= valid_3;
-      out_valid <= valid_4;
+      valid_5   <= valid_4;
+      out_valid <= valid_5;
     end
   end
 

@@ -9,13 +9,18 @@ module clusterer (
   input  logic [9:0]  hit_strip,
   input  logic [7:0]  hit_height,
   input  logic        end_valid,
+  input  logic        end_invalid,
   input  logic        end_lost,
   input  logic        aligned,
   input  logic        frame_error,
 
   // SLOT AND SETTINGS
   input  logic        slot_active,
-  input  logic [31:0] slot_number,
+  input  logic [3:0]  slot_number,      // low bits
+  input  logic        restart,
+  input  logic        epoch,
+  input  logic        cut_warning,      // the cut of that slot is in the next cycle
+  input  logic [3:0]  cut_warning_frame,
   input  logic        use_new,          // bank of a header accepted now
   input  logic [4:0]  cluster_max_old,
   input  logic [4:0]  cluster_max_new,
@@ -25,9 +30,10 @@ module clusterer (
   output logic        cluster_long,
   output logic [13:0] cluster_position,
   output logic        cluster_end,      // frame end, after the record of the same cycle
+  output logic        cluster_invalid,
   output logic        cluster_truncated,
   output logic        cluster_lost,
-  output logic [31:0] cluster_tag,      // slot of the frame header
+  output logic [4:0]  cluster_tag,      // epoch and slot of the frame header
   output logic        cluster_new,
 
   output logic        old_busy          // a frame on the old bank is not yet out
@@ -40,8 +46,9 @@ module clusterer (
   logic [4:0]  cluster_max;
   logic [4:0]  kept;
   logic        truncated;
+  logic [3:0]  frame_slot;
 
-  logic [31:0] info_tag [4];
+  logic [4:0]  info_tag [4];
   logic        info_new [4];
 
   // OPEN PIECE
@@ -76,16 +83,23 @@ module clusterer (
   logic        token_valid;
   logic        token_piece;
   logic        token_end;
+  logic        token_invalid;
   logic        token_truncated;
   logic        token_lost;
 
+  logic        accept;
+  logic        abandon;
   logic        frame_lost;
   logic        frame_end;
   logic        piece_closed;
   logic        hit_taken;
 
-  // A new header or a loss of alignment inside a frame abandons it.
-  assign frame_lost   = in_frame && (header_valid || !aligned);
+  // A new header or a loss of alignment inside a frame abandons it. So does the cut of its
+  // slot, after which it can no longer count, which bounds the life of a frame and keeps the
+  // short slot tags unambiguous. A restart abandons it a cycle late, which is harmless because
+  // the routers drop it by its epoch.
+  assign accept       = header_valid && aligned && slot_active;
+  assign frame_lost   = in_frame && (header_valid || !aligned || abandon);
   assign frame_end    = in_frame && !frame_lost && end_valid;
   assign hit_taken    = in_frame && !ignore_hits && hit_valid && !frame_error;
   assign piece_closed = in_frame && !frame_lost && piece_valid
@@ -95,6 +109,7 @@ module clusterer (
     token_piece     = piece_closed && room;
     token_end       = frame_lost || frame_end;
     token_lost      = frame_lost || end_lost;
+    token_invalid   = end_invalid;
     token_truncated = truncated || (piece_closed && !room);
     token_valid     = token_piece || token_end;
   end
@@ -108,6 +123,7 @@ module clusterer (
       kept        <= 5'd0;
       truncated   <= 1'b0;
       piece_valid <= 1'b0;
+      abandon     <= 1'b0;
     end else begin
       if (token_piece)
         kept <= kept + 5'd1;
@@ -138,11 +154,15 @@ module clusterer (
         piece_valid <= 1'b0;
       end
 
-      if (header_valid && aligned && slot_active) begin
+      abandon <= restart || (cut_warning && (accept ? cut_warning_frame == slot_number
+                                                    : cut_warning_frame == frame_slot));
+
+      if (accept) begin
         in_frame           <= 1'b1;
         ignore_hits        <= 1'b0;
+        frame_slot         <= slot_number;
         frame_id           <= frame_id + 2'd1;
-        info_tag[frame_id + 2'd1] <= slot_number;
+        info_tag[frame_id + 2'd1] <= {epoch, slot_number};
         info_new[frame_id + 2'd1] <= use_new;
         cluster_max        <= use_new ? cluster_max_new : cluster_max_old;
         kept               <= 5'd0;
@@ -157,11 +177,12 @@ module clusterer (
   logic       out_valid;
   logic       out_piece;
   logic       out_end;
+  logic       out_invalid;
   logic       out_truncated;
   logic       out_lost;
   logic [1:0] out_id;
 
-  centroid #(.PAYLOAD(6)) centroid (
+  centroid #(.PAYLOAD(7)) centroid (
     .clk          (clk),
     .rst          (rst),
     .in_valid     (token_valid),
@@ -169,15 +190,17 @@ module clusterer (
     .in_size      (piece_size),
     .in_weight    (piece_weight),
     .in_moment    (piece_moment),
-    .in_payload   ({token_piece, token_end, token_truncated, token_lost, frame_id}),
+    .in_payload   ({token_piece, token_end, token_invalid, token_truncated, token_lost,
+                    frame_id}),
     .out_valid    (out_valid),
     .out_position (cluster_position),
     .out_long     (cluster_long),
-    .out_payload  ({out_piece, out_end, out_truncated, out_lost, out_id})
+    .out_payload  ({out_piece, out_end, out_invalid, out_truncated, out_lost, out_id})
   );
 
   assign cluster_valid     = out_valid && out_piece;
   assign cluster_end       = out_valid && out_end;
+  assign cluster_invalid   = out_invalid;
   assign cluster_truncated = out_truncated;
   assign cluster_lost      = out_lost;
   assign cluster_tag       = info_tag[out_id];
@@ -188,7 +211,7 @@ module clusterer (
   logic       old_accept;
   logic       old_done;
 
-  assign old_accept = header_valid && aligned && slot_active && !use_new;
+  assign old_accept = accept && !use_new;
   assign old_done   = cluster_end && !cluster_new;
 
   always_ff @(posedge clk) begin

@@ -14,28 +14,25 @@ module frame_timer
   // FRAME CHECKERS
   input  logic [HYBRIDS-1:0]       header_valid,
   input  logic [HYBRIDS-1:0][15:0] header_frame,
-  input  logic [HYBRIDS-1:0]       end_valid,
-  input  logic [HYBRIDS-1:0]       end_invalid,
-  input  logic [HYBRIDS-1:0]       end_lost,
   input  logic [HYBRIDS-1:0]       aligned,
-
-  // ROUTERS
-  input  logic [HYBRIDS-1:0]       done_valid,
-  input  logic [HYBRIDS-1:0][1:0]  done_slot,
-  input  logic [HYBRIDS-1:0]       done_truncated,
-  input  logic [HYBRIDS-1:0]       done_dropped,
 
   // SLOTS
   output logic                    locked,
   output logic [31:0]             slot_number,
   output logic                    slot_active,   // the current slot accepts headers
   output logic                    slot_open,
+  output logic                    restart,       // slot numbers were loaded, frames in flight are void
+  output logic                    epoch,         // toggles at every restart
+
+  // CUT, frames of this slot that have not ended by the next cycle are lost
+  output logic                    cut_warning,
+  output logic [3:0]              cut_warning_frame,   // low bits
 
   // CLOSE
   output logic                    close,
   output logic [31:0]             close_frame,
-  output logic [HYBRIDS-1:0]       close_missing,
-  output logic [3:0]              close_flags,   // invalid, truncated, lost sync, lost lock
+  output logic [HYBRIDS-1:0]       close_good,    // one header with the slot number
+  output logic [HYBRIDS-1:0]       close_bad,     // lost sync
 
   output logic [HYBRIDS-1:0][7:0]  lost_sync_count
 );
@@ -72,15 +69,18 @@ module frame_timer
       recent[h] = seen[h] && age[h] <= 8'(RECENT);
 
   // AGREEMENT SCAN
-  // One candidate per cycle, 24 cycles a round. For each candidate the scan counts the recent
-  // headers with its number (group size) and those among them that arrived no later than it
-  // (its rank). The candidate of rank 13 or more that arrived first completed the count.
+  // One candidate per cycle, 24 cycles a round. For each candidate the scan counts its rank,
+  // the recent headers with its number that arrived no later than it. The candidate of rank
+  // 13 or more that arrived first completed the count. The fallback group of a candidate
+  // numbered Y holds the recent headers numbered Y or Y + 1, because the members of one group
+  // change to the next number one by one, each at its own phase.
   logic [4:0]  scan_index;
   logic        stage_a_valid, stage_b_valid, stage_c_valid;
   logic        stage_a_last, stage_b_last, stage_c_last;
   logic [15:0] stage_a_number, stage_b_number, stage_c_number;
+  logic [15:0] stage_a_follow;
   logic [7:0]  stage_a_age, stage_b_age, stage_c_age;
-  logic [HYBRIDS-1:0] stage_b_agree, stage_b_early;
+  logic [HYBRIDS-1:0] stage_b_group, stage_b_early;
   logic [4:0]  stage_c_group, stage_c_rank;
 
   function automatic logic [4:0] popcount(input logic [HYBRIDS-1:0] bits);
@@ -106,6 +106,7 @@ module frame_timer
       stage_a_valid  <= recent[scan_index];
       stage_a_last   <= scan_index == 5'(HYBRIDS - 1);
       stage_a_number <= number[scan_index];
+      stage_a_follow <= number[scan_index] + 16'd1;
       stage_a_age    <= age[scan_index] + 8'd1;
 
       stage_b_valid  <= stage_a_valid && stage_a_age <= 8'(RECENT);
@@ -113,7 +114,8 @@ module frame_timer
       stage_b_number <= stage_a_number;
       stage_b_age    <= stage_a_age + 8'd1;
       for (int h = 0; h < HYBRIDS; h++) begin
-        stage_b_agree[h] <= recent[h] && number[h] == stage_a_number;
+        stage_b_group[h] <= recent[h] && (number[h] == stage_a_number
+                                          || number[h] == stage_a_follow);
         stage_b_early[h] <= recent[h] && number[h] == stage_a_number && age[h] >= stage_a_age;
       end
 
@@ -121,12 +123,12 @@ module frame_timer
       stage_c_last   <= stage_b_last;
       stage_c_number <= stage_b_number;
       stage_c_age    <= stage_b_age + 8'd1;
-      stage_c_group  <= popcount(stage_b_agree);
+      stage_c_group  <= popcount(stage_b_group);
       stage_c_rank   <= popcount(stage_b_early);
     end
   end
 
-  // ROUND RESULTS
+  // ROUND ACCUMULATION
   logic        complete_found;
   logic [15:0] complete_number;
   logic [7:0]  complete_age;
@@ -191,6 +193,30 @@ module frame_timer
     end
   end
 
+  // ROUND RESULT
+  // Ages keep counting in every stage below, so the load still places the completing header
+  // at cycle 100 of its slot.
+  logic        round_valid;
+  logic        round_found;
+  logic [15:0] round_number;
+  logic [7:0]  round_age;
+  logic        round_fallback;
+  logic [15:0] round_group_number;
+  logic [7:0]  round_group_age;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      round_valid <= 1'b0;
+    else
+      round_valid <= stage_c_last;
+    round_found        <= complete_found_next;
+    round_number       <= complete_number_next;
+    round_age          <= complete_age_next + 8'd1;
+    round_fallback     <= group_size_next >= 5'd2 && !group_tie_next;
+    round_group_number <= group_number_next;
+    round_group_age    <= group_age_next + 8'd1;
+  end
+
   // SLOT COUNTER
   logic [7:0]  cycle;
   logic [31:0] last_slot;            // cleared only by the board reset
@@ -204,52 +230,91 @@ module frame_timer
       last_slot <= slot_number;
   end
 
+  // ARRIVAL SLOT OF THE COMPLETING HEADER
+  logic        arrival_valid;
+  logic        arrival_found;
+  logic [15:0] arrival_number;
+  logic [7:0]  arrival_age;
+  logic        arrival_fallback;
+  logic [15:0] arrival_group_number;
+  logic [7:0]  arrival_group_age;
+  logic [31:0] arrival_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      arrival_valid <= 1'b0;
+    else
+      arrival_valid <= round_valid;
+    arrival_found        <= round_found;
+    arrival_number       <= round_number;
+    arrival_age          <= round_age + 8'd1;
+    arrival_fallback     <= round_fallback;
+    arrival_group_number <= round_group_number;
+    arrival_group_age    <= round_group_age + 8'd1;
+    if (cycle >= round_age)
+      arrival_slot <= slot_number;
+    else if (9'(cycle) + 9'(FRAME_CYCLES) >= 9'(round_age))
+      arrival_slot <= slot_number - 32'd1;
+    else
+      arrival_slot <= slot_number - 32'd2;
+  end
+
   // LOAD DECISION
   // A load places the completing header at cycle 100 of slot H. The slot of the load itself
   // is used for loading only, and the first slot opened and closed is the one after it.
   logic        load;
-  logic [15:0] load_number;
-  logic [7:0]  load_age;
-  logic [31:0] arrival_slot;
+  logic [31:0] load_extended;
+  logic        load_wrap;
+  logic [7:0]  load_cycle;
   logic        mismatch;
   logic [31:0] mismatch_slot;
   logic [1:0]  mismatch_streak;
+  logic        reload;
 
-  always_comb begin
-    if (cycle >= complete_age_next)
-      arrival_slot = slot_number;
-    else if (9'(cycle) + 9'(FRAME_CYCLES) >= 9'(complete_age_next))
-      arrival_slot = slot_number - 32'd1;
-    else
-      arrival_slot = slot_number - 32'd2;
-    mismatch = complete_number_next != arrival_slot[15:0];
+  assign mismatch = arrival_number != arrival_slot[15:0];
+  assign reload   = arrival_valid && arrival_found && mismatch && mismatch_streak == 2'd2
+                    && arrival_slot == mismatch_slot + 32'd1;
+
+  logic load_next;
+
+  assign load_next = arrival_valid && (locked ? reload
+                                              : arrival_found || (fallback_ready && arrival_fallback));
+  assign restart   = load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load  <= 1'b0;
+      epoch <= 1'b0;
+    end else begin
+      load  <= load_next;
+      epoch <= epoch ^ load_next;
+    end
   end
 
+  // The upper half makes the loaded number the smallest one not below the last slot held.
+  logic [15:0] last_upper_next;
+  logic [15:0] decided_number;
+  logic [8:0]  decided_position;
+
   always_comb begin
-    load        = 1'b0;
-    load_number = complete_number_next;
-    load_age    = complete_age_next;
-    if (stage_c_last) begin
-      if (!locked) begin
-        if (complete_found_next) begin
-          load = 1'b1;
-        end else if (fallback_ready && group_size_next >= 5'd2 && !group_tie_next) begin
-          load        = 1'b1;
-          load_number = group_number_next;
-          load_age    = group_age_next;
-        end
-      end else if (complete_found_next && mismatch && mismatch_streak == 2'd2
-                   && arrival_slot == mismatch_slot + 32'd1) begin
-        load = 1'b1;
-      end
-    end
+    decided_number   = (locked || arrival_found) ? arrival_number : arrival_group_number;
+    decided_position = 9'd102 + 9'((locked || arrival_found) ? arrival_age : arrival_group_age);
+  end
+
+  always_ff @(posedge clk) begin
+    last_upper_next <= last_slot[31:16] + 16'd1;
+    load_extended   <= {decided_number < last_slot[15:0] ? last_upper_next : last_slot[31:16],
+                        decided_number};
+    load_wrap       <= decided_position >= 9'(FRAME_CYCLES);
+    load_cycle      <= decided_position >= 9'(FRAME_CYCLES)
+                       ? 8'(decided_position - 9'(FRAME_CYCLES)) : 8'(decided_position);
   end
 
   always_ff @(posedge clk) begin
     if (rst || load || !locked) begin
       mismatch_streak <= 2'd0;
       mismatch_slot   <= 32'd0;
-    end else if (stage_c_last && complete_found_next) begin
+    end else if (arrival_valid && arrival_found) begin
       if (!mismatch) begin
         mismatch_streak <= 2'd0;
       end else if (mismatch_streak != 2'd0 && arrival_slot == mismatch_slot) begin
@@ -263,12 +328,6 @@ module frame_timer
       end
     end
   end
-
-  logic [31:0] extended;
-  logic [8:0]  load_position;
-
-  assign extended = {last_slot[31:16] + 16'(load_number < last_slot[15:0]), load_number};
-  assign load_position = 9'd101 + 9'(load_age);
 
   logic tick;
   assign tick = locked && cycle == 8'(FRAME_CYCLES - 1);
@@ -293,13 +352,8 @@ module frame_timer
       if (load) begin
         locked      <= 1'b1;
         slot_active <= 1'b0;
-        if (load_position >= 9'(FRAME_CYCLES)) begin
-          cycle       <= 8'(load_position - 9'(FRAME_CYCLES));
-          slot_number <= extended + 32'd1;
-        end else begin
-          cycle       <= 8'(load_position);
-          slot_number <= extended;
-        end
+        cycle       <= load_cycle;
+        slot_number <= load_extended + 32'(load_wrap);
       end else if (tick) begin
         cycle       <= 8'd0;
         slot_number <= slot_number + 32'd1;
@@ -308,36 +362,41 @@ module frame_timer
       end else if (locked) begin
         cycle <= cycle + 8'd1;
       end
+
+      // Headers stop one cycle before a load, so that no unit has to see the load itself.
+      if (load_next)
+        slot_active <= 1'b0;
     end
   end
 
   // SLOT RECORDS, one per slot number modulo 4
   logic [3:0]              entry_open, entry_cut, entry_closed;
-  logic [3:0][HYBRIDS-1:0] header_good, header_bad, ended, invalid, truncated, dropped;
-  logic [HYBRIDS-1:0]      frame_open;
-  logic [HYBRIDS-1:0][1:0] frame_entry;
+  logic [HYBRIDS-1:0]      header_ok [4];
+  logic [HYBRIDS-1:0]      header_bad [4];
 
   logic [8:0]  cut_target, close_target;
-  logic        cut_now, close_now;
+  logic [7:0]  cut_position;
+  logic        cut_late;
+  logic        cut, close_now;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] cut_slot;               // entry bits only
+  logic [3:0]  cut_frame;              // entry bits only
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] close_slot;
   logic [1:0]  cut_entry, close_entry, current_entry, next_entry;
 
-  assign cut_target    = 9'd100 + 9'(skew);
-  assign close_target  = cut_target + 9'(CLOSE_DELAY);
+  always_ff @(posedge clk) begin
+    cut_target   <= 9'd100 + 9'(skew);
+    close_target <= 9'd100 + 9'(skew) + 9'(CLOSE_DELAY);
+    cut_late     <= cut_target >= 9'(FRAME_CYCLES);
+    cut_position <= 8'(cut_target >= 9'(FRAME_CYCLES) ? cut_target - 9'(FRAME_CYCLES)
+                                                       : cut_target);
+  end
+
   assign current_entry = slot_number[1:0];
   assign next_entry    = slot_number[1:0] + 2'd1;
+  assign cut_entry     = cut_frame[1:0];
 
   always_comb begin
-    if (cut_target < 9'(FRAME_CYCLES)) begin
-      cut_now  = locked && 9'(cycle) == cut_target;
-      cut_slot = slot_number - 32'd1;
-    end else begin
-      cut_now  = locked && 9'(cycle) == cut_target - 9'(FRAME_CYCLES);
-      cut_slot = slot_number - 32'd2;
-    end
     if (close_target < 9'(FRAME_CYCLES)) begin
       close_now  = locked && 9'(cycle) == close_target;
       close_slot = slot_number - 32'd1;
@@ -345,8 +404,47 @@ module frame_timer
       close_now  = locked && 9'(cycle) == close_target - 9'(FRAME_CYCLES);
       close_slot = slot_number - 32'd2;
     end
-    cut_entry   = cut_slot[1:0];
     close_entry = close_slot[1:0];
+  end
+
+  // CUT, decided a cycle ahead so that it leaves a register
+  logic       cut_ahead;
+  logic [3:0] cut_frame_ahead;
+
+  always_comb begin
+    cut_ahead       = locked && !load && (tick ? cut_position == 8'd0
+                                               : cycle + 8'd1 == cut_position);
+    cut_frame_ahead = slot_number[3:0] + 4'(tick) - 4'd1 - 4'(cut_late);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      cut <= 1'b0;
+    else
+      cut <= cut_ahead && entry_open[cut_frame_ahead[1:0]];
+    cut_frame <= cut_frame_ahead;
+  end
+
+  // The clusterers get the cut one more cycle ahead, so that the wide net to them ends in a
+  // register. No load may come in between, as it moves the cycle count.
+  logic [7:0] cycle_later;
+  logic       warning_ahead;
+  logic [3:0] warning_frame_ahead;
+
+  always_comb begin
+    cycle_later         = cycle >= 8'(FRAME_CYCLES - 2) ? cycle - 8'(FRAME_CYCLES - 2)
+                                                        : cycle + 8'd2;
+    warning_ahead       = locked && !load && !load_next && cycle_later == cut_position;
+    warning_frame_ahead = slot_number[3:0] + 4'(cycle >= 8'(FRAME_CYCLES - 2)) - 4'd1
+                          - 4'(cut_late);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      cut_warning <= 1'b0;
+    else
+      cut_warning <= warning_ahead && entry_open[warning_frame_ahead[1:0]];
+    cut_warning_frame <= warning_frame_ahead;
   end
 
   always_ff @(posedge clk) begin
@@ -354,87 +452,90 @@ module frame_timer
       entry_open   <= '0;
       entry_cut    <= '0;
       entry_closed <= '0;
-      frame_open   <= '0;
     end else begin
       if (tick) begin
         entry_open[next_entry]   <= 1'b1;
         entry_cut[next_entry]    <= 1'b0;
         entry_closed[next_entry] <= 1'b0;
-        header_good[next_entry]  <= '0;
-        header_bad[next_entry]   <= '0;
-        ended[next_entry]        <= '0;
-        invalid[next_entry]      <= '0;
-        truncated[next_entry]    <= '0;
-        dropped[next_entry]      <= '0;
       end
-
-      if (cut_now && entry_open[cut_entry])
+      if (cut)
         entry_cut[cut_entry] <= 1'b1;
       if (close_now && entry_open[close_entry] && entry_cut[close_entry])
         entry_closed[close_entry] <= 1'b1;
+    end
+  end
 
-      for (int h = 0; h < HYBRIDS; h++) begin
-        // End first, so that a header in the same cycle opens the next frame.
-        if (end_valid[h] && frame_open[h]) begin
-          frame_open[h] <= 1'b0;
-          if (entry_open[frame_entry[h]] && !entry_cut[frame_entry[h]]
-              && !(cut_now && cut_entry == frame_entry[h]) && !end_lost[h] && aligned[h]) begin
-            ended[frame_entry[h]][h]   <= 1'b1;
-            invalid[frame_entry[h]][h] <= end_invalid[h];
-          end
-        end
-        if (!aligned[h])
-          frame_open[h] <= 1'b0;
+  // HEADERS OF THE CURRENT SLOT
+  // Taken from the recent-header registers a cycle after arrival, so that nothing here is
+  // shared with the header acceptance of the clusterers across the die. The results are kept
+  // per hybrid and moved into the record of their slot a cycle after its end.
+  logic [HYBRIDS-1:0] arrived;
+  logic               active_before;
+  logic [15:0]        number_before;
+  logic [1:0]         entry_before;
+  logic               tick_before;
+  logic [HYBRIDS-1:0] slot_good, slot_bad, slot_good_next, slot_bad_next;
 
-        if (header_valid[h] && aligned[h]) begin
-          frame_open[h]  <= slot_active;
-          frame_entry[h] <= current_entry;
-          if (slot_active) begin
-            if (!header_good[current_entry][h] && !header_bad[current_entry][h]
-                && header_frame[h] == slot_number[15:0])
-              header_good[current_entry][h] <= 1'b1;
-            else
-              header_bad[current_entry][h] <= 1'b1;
-          end
-        end
+  always_ff @(posedge clk) begin
+    arrived       <= header_valid & aligned;
+    active_before <= slot_active;
+    number_before <= slot_number[15:0];
+    entry_before  <= current_entry;
+    tick_before   <= tick;
+  end
 
-        if (done_valid[h] && entry_open[done_slot[h]] && !entry_closed[done_slot[h]]) begin
-          if (done_truncated[h])
-            truncated[done_slot[h]][h] <= 1'b1;
-          if (done_dropped[h])
-            dropped[done_slot[h]][h] <= 1'b1;
-        end
+  always_comb begin
+    slot_good_next = slot_good;
+    slot_bad_next  = slot_bad;
+    for (int h = 0; h < HYBRIDS; h++)
+      if (arrived[h] && active_before) begin
+        if (!slot_good[h] && !slot_bad[h] && number[h] == number_before)
+          slot_good_next[h] = 1'b1;
+        else
+          slot_bad_next[h] = 1'b1;
       end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || load || tick_before) begin
+      slot_good <= '0;
+      slot_bad  <= '0;
+    end else begin
+      slot_good <= slot_good_next;
+      slot_bad  <= slot_bad_next;
+    end
+    if (tick_before) begin
+      header_ok[entry_before]  <= slot_good_next & ~slot_bad_next;
+      header_bad[entry_before] <= slot_bad_next;
     end
   end
 
   // CLOSE OUTPUT
-  logic [HYBRIDS-1:0] present, missing_sync, missing_lock;
+  // No close is given next to a load, so a restart never meets a close at the routers. Whether
+  // a frame ended in time is known to its router, which holds it only if it ended before the cut.
+  logic closing;
 
-  always_comb begin
-    present      = header_good[close_entry] & ~header_bad[close_entry] & ended[close_entry]
-                   & ~dropped[close_entry];
-    missing_sync = header_bad[close_entry];
-    missing_lock = ~present & ~header_bad[close_entry];
-  end
+  assign closing = close_now && entry_open[close_entry] && entry_cut[close_entry]
+                   && !entry_closed[close_entry] && !load && !load_next;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      close           <= 1'b0;
+    if (rst)
+      close <= 1'b0;
+    else
+      close <= closing;
+    close_frame <= close_slot;
+    close_good  <= header_ok[close_entry];
+    close_bad   <= header_bad[close_entry];
+  end
+
+  // LOST-SYNC COUNTERS
+  always_ff @(posedge clk) begin
+    if (rst)
       lost_sync_count <= '0;
-    end else begin
-      close <= close_now && entry_open[close_entry] && entry_cut[close_entry]
-               && !entry_closed[close_entry] && !load;
-      if (close_now && entry_open[close_entry] && entry_cut[close_entry]
-          && !entry_closed[close_entry] && !load)
-        for (int h = 0; h < HYBRIDS; h++)
-          if (missing_sync[h] && lost_sync_count[h] != 8'hFF)
-            lost_sync_count[h] <= lost_sync_count[h] + 8'd1;
-    end
-    close_frame   <= close_slot;
-    close_missing <= ~present;
-    close_flags   <= {|(present & invalid[close_entry]), |(present & truncated[close_entry]),
-                      |missing_sync, |missing_lock};
+    else if (close)
+      for (int h = 0; h < HYBRIDS; h++)
+        if (close_bad[h] && lost_sync_count[h] != 8'hFF)
+          lost_sync_count[h] <= lost_sync_count[h] + 8'd1;
   end
 
 endmodule

@@ -11,13 +11,18 @@ module hybrid_path
   input  logic [9:0]  hit_strip,
   input  logic [7:0]  hit_height,
   input  logic        end_valid,
+  input  logic        end_invalid,
   input  logic        end_lost,
   input  logic        aligned,
   input  logic        frame_error,
 
   // SLOT AND SETTINGS
   input  logic        slot_active,
-  input  logic [31:0] slot_number,
+  input  logic [3:0]  slot_number,      // low bits
+  input  logic        restart,
+  input  logic        epoch,
+  input  logic        cut_warning,
+  input  logic [3:0]  cut_warning_frame,
   input  logic        use_new,
   input  wclk_settings_t   bank_old,
   input  wclk_settings_t   bank_new,
@@ -25,30 +30,30 @@ module hybrid_path
   input  logic [11:0][2:0] route_new,
   output logic        old_busy,
 
-  // FRAME DONE
-  output logic        done_valid,
-  output logic [1:0]  done_slot,
-  output logic        done_truncated,
-  output logic        done_dropped,
-
   // CLOSE
   input  logic        close,
-  input  logic [31:0] close_frame,
-  input  logic        close_missing,
+  input  logic [3:0]  close_frame,      // low bits
+  input  logic        close_good,
 
   // SOURCE READ SIDE
   output logic        settled,
+  output logic        present,
+  output logic        present_invalid,
+  output logic        present_truncated,
   output logic [4:0]  own_count,
   output logic [8:0]  own_base,
   input  logic [7:0]  own_pair,
+  input  logic        own_select,
   output logic [1:0][14:0] own_data,
   output logic [4:0]  left_count,
   output logic [8:0]  left_base,
   input  logic [7:0]  left_pair,
+  input  logic        left_select,
   output logic [1:0][14:0] left_data,
   output logic [4:0]  right_count,
   output logic [8:0]  right_base,
   input  logic [7:0]  right_pair,
+  input  logic        right_select,
   output logic [1:0][14:0] right_data
 );
 
@@ -56,9 +61,10 @@ module hybrid_path
   logic        cluster_long;
   logic [13:0] cluster_position;
   logic        cluster_end;
+  logic        cluster_invalid;
   logic        cluster_truncated;
   logic        cluster_lost;
-  logic [31:0] cluster_tag;
+  logic [4:0]  cluster_tag;
   logic        cluster_new;
 
   clusterer clusterer (
@@ -69,11 +75,16 @@ module hybrid_path
     .hit_strip         (hit_strip),
     .hit_height        (hit_height),
     .end_valid         (end_valid),
+    .end_invalid       (end_invalid),
     .end_lost          (end_lost),
     .aligned           (aligned),
     .frame_error       (frame_error),
     .slot_active       (slot_active),
     .slot_number       (slot_number),
+    .restart           (restart),
+    .epoch             (epoch),
+    .cut_warning       (cut_warning),
+    .cut_warning_frame (cut_warning_frame),
     .use_new           (use_new),
     .cluster_max_old   (bank_old.cluster_max),
     .cluster_max_new   (bank_new.cluster_max),
@@ -81,6 +92,7 @@ module hybrid_path
     .cluster_long      (cluster_long),
     .cluster_position  (cluster_position),
     .cluster_end       (cluster_end),
+    .cluster_invalid   (cluster_invalid),
     .cluster_truncated (cluster_truncated),
     .cluster_lost      (cluster_lost),
     .cluster_tag       (cluster_tag),
@@ -95,6 +107,7 @@ module hybrid_path
     .cluster_long      (cluster_long),
     .cluster_position  (cluster_position),
     .cluster_end       (cluster_end),
+    .cluster_invalid   (cluster_invalid),
     .cluster_truncated (cluster_truncated),
     .cluster_lost      (cluster_lost),
     .cluster_tag       (cluster_tag),
@@ -103,25 +116,29 @@ module hybrid_path
     .band_new          (bank_new.band),
     .route_old         (route_old),
     .route_new         (route_new),
-    .done_valid        (done_valid),
-    .done_slot         (done_slot),
-    .done_truncated    (done_truncated),
-    .done_dropped      (done_dropped),
+    .restart           (restart),
+    .epoch             (epoch),
     .close             (close),
     .close_frame       (close_frame),
-    .close_missing     (close_missing),
+    .close_good        (close_good),
     .settled           (settled),
+    .present           (present),
+    .present_invalid   (present_invalid),
+    .present_truncated (present_truncated),
     .own_count         (own_count),
     .own_base          (own_base),
     .own_pair          (own_pair),
+    .own_select        (own_select),
     .own_data          (own_data),
     .left_count        (left_count),
     .left_base         (left_base),
     .left_pair         (left_pair),
+    .left_select       (left_select),
     .left_data         (left_data),
     .right_count       (right_count),
     .right_base        (right_base),
     .right_pair        (right_pair),
+    .right_select      (right_select),
     .right_data        (right_data)
   );
 

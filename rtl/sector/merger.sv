@@ -8,15 +8,18 @@ module merger
   // CLOSE
   input  logic        close,
   input  logic [31:0] close_frame,
-  input  logic [3:0]  close_missing,   // this sector's layers
-  input  logic [3:0]  close_flags,     // invalid, truncated, lost sync, lost lock
+
+  // FRAME OUTCOME, valid once settled
+  input  logic        settled,         // every router holds the closed frame at its head
+  input  logic [3:0]  layer_present,   // this sector's own hybrids
+  input  logic [3:0]  frame_flags,     // invalid, truncated, lost sync, lost lock
 
   // SOURCES, layer l at 3 l (origin left), 3 l + 1 (own) and 3 l + 2 (origin right)
-  input  logic [11:0]            source_settled,
   input  logic [11:0][4:0]       source_count,
   input  logic [11:0][8:0]       source_base,
   output logic [7:0]             source_pair,
-  input  logic [11:0][1:0][14:0] source_data,
+  output logic [11:0]            source_select,
+  input  logic [11:0][1:0][14:0] source_data,     // zero unless selected
 
   // SECTOR FRAME FIFO
   output logic        frame_valid,
@@ -44,24 +47,25 @@ module merger
   assign abort = frame_valid && !frame_ready;
 
   // ISSUE
+  // A source is loaded in a cycle of its own and then read one or two records a cycle, so
+  // the twelve-way selection of its base and count stays out of the read loop.
   logic [3:0]  source;
-  logic [4:0]  index;
+  logic        loading;
   logic        issuing;
+  logic [11:0] nonempty;
   logic [8:0]  address;
   logic [4:0]  remaining;
   logic        take_two;
-  logic [4:0]  index_next;
+  logic        last;
   logic [11:0] later;
   logic [3:0]  source_next;
   logic        source_found;
 
   always_comb begin
-    address    = base[source] + 9'(index);
-    remaining  = count[source] - index;
-    take_two   = !address[0] && remaining >= 5'd2;
-    index_next = index + (take_two ? 5'd2 : 5'd1);
+    take_two = !address[0] && remaining[4:1] != 4'd0;
+    last     = take_two ? remaining == 5'd2 : remaining == 5'd1;
     for (int k = 0; k < 12; k++)
-      later[k] = k > int'(source) && count[k] != 5'd0;
+      later[k] = k > int'(source) && nonempty[k];
     source_next  = 4'd0;
     source_found = 1'b0;
     for (int k = 11; k >= 0; k--)
@@ -72,26 +76,50 @@ module merger
   end
 
   // READ PIPELINE
-  logic       request_valid, response_valid;
-  logic [3:0] request_source, response_source;
-  logic       request_odd, response_odd;
-  logic       request_two, response_two;
+  // Request, two router read registers, then the gathered pair in a register of its own.
+  logic             request_valid, read_valid, response_valid, gather_valid;
+  logic [3:0]       request_source, read_source, response_source, gather_source;
+  logic             request_odd, read_odd, response_odd, gather_odd;
+  logic             request_two, read_two, response_two, gather_two;
+  logic [1:0][14:0] response_pair;
+  logic [1:0][14:0] gather_pair;
+
+  // Only the selected router drives its data, so an OR gathers them.
+  always_comb begin
+    response_pair = '0;
+    for (int k = 0; k < 12; k++)
+      response_pair = response_pair | source_data[k];
+  end
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
       request_valid  <= 1'b0;
+      read_valid     <= 1'b0;
       response_valid <= 1'b0;
+      gather_valid   <= 1'b0;
     end else begin
       request_valid  <= state == DATA && issuing;
-      response_valid <= request_valid;
+      read_valid     <= request_valid;
+      response_valid <= read_valid;
+      gather_valid   <= response_valid;
     end
     request_source  <= source;
+    source_select   <= '0;
+    if (state == DATA && issuing && !abort)
+      source_select[source] <= 1'b1;
     request_odd     <= address[0];
     request_two     <= take_two;
     source_pair     <= address[8:1];
-    response_source <= request_source;
-    response_odd    <= request_odd;
-    response_two    <= request_two;
+    read_source     <= request_source;
+    read_odd        <= request_odd;
+    read_two        <= request_two;
+    response_source <= read_source;
+    response_odd    <= read_odd;
+    response_two    <= read_two;
+    gather_source   <= response_source;
+    gather_odd      <= response_odd;
+    gather_two      <= response_two;
+    gather_pair     <= response_pair;
   end
 
   // RECORDS FROM THE RESPONSE
@@ -115,15 +143,13 @@ module merger
     return value;
   endfunction
 
-  logic [1:0][14:0] response_pair;
-  record_t          landed_first, landed_second;
-  logic [1:0]       landed;
+  record_t    landed_first, landed_second;
+  logic [1:0] landed;
 
   always_comb begin
-    response_pair = source_data[response_source];
-    landed_first  = rebuild(response_source, response_odd ? response_pair[1] : response_pair[0]);
-    landed_second = rebuild(response_source, response_pair[1]);
-    landed        = !response_valid ? 2'd0 : response_two ? 2'd2 : 2'd1;
+    landed_first  = rebuild(gather_source, gather_odd ? gather_pair[1] : gather_pair[0]);
+    landed_second = rebuild(gather_source, gather_pair[1]);
+    landed        = !gather_valid ? 2'd0 : gather_two ? 2'd2 : 2'd1;
   end
 
   // PACKER
@@ -159,12 +185,14 @@ module merger
     end
   end
 
-  assign drained = !issuing && !request_valid && !response_valid;
+  assign drained = !loading && !issuing && !request_valid && !read_valid && !response_valid
+                   && !gather_valid;
 
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (rst) begin
       state       <= IDLE;
+      loading     <= 1'b0;
       issuing     <= 1'b0;
       held_valid  <= 1'b0;
       frame_valid <= 1'b0;
@@ -175,18 +203,17 @@ module merger
       case (state)
         IDLE: begin
           if (close) begin
-            frame   <= close_frame;
-            missing <= close_missing;
-            flags   <= close_flags;
-            state   <= SETTLE;
+            frame <= close_frame;
+            state <= SETTLE;
           end
         end
 
-        // Routers update their heads in the cycle after the close.
         SETTLE: begin
-          if (&source_settled) begin
-            count <= source_count;
-            base  <= source_base;
+          if (settled) begin
+            count   <= source_count;
+            base    <= source_base;
+            missing <= ~layer_present;
+            flags   <= frame_flags;
             state <= SIZE;
           end
         end
@@ -213,9 +240,10 @@ module merger
             frame_data  <= {1'b1, CTRL_HEADER, frame[31:24], 1'b0, layer_count[3],
                             layer_count[2], layer_count[1], layer_count[0]};
             source      <= 4'd0;
-            index       <= 5'd0;
-            issuing     <= total != 8'd0;
+            loading     <= total != 8'd0;
             state       <= DATA;
+            for (int k = 0; k < 12; k++)
+              nonempty[k] <= count[k] != 5'd0;
             for (int k = 11; k >= 0; k--)
               if (count[k] != 5'd0)
                 source <= 4'(k);
@@ -223,13 +251,18 @@ module merger
         end
 
         DATA: begin
-          if (issuing) begin
-            if (index_next == count[source]) begin
-              index   <= 5'd0;
+          if (loading) begin
+            address   <= base[source];
+            remaining <= count[source];
+            loading   <= 1'b0;
+            issuing   <= 1'b1;
+          end else if (issuing) begin
+            address   <= address + (take_two ? 9'd2 : 9'd1);
+            remaining <= remaining - (take_two ? 5'd2 : 5'd1);
+            if (last) begin
+              issuing <= 1'b0;
+              loading <= source_found;
               source  <= source_next;
-              issuing <= source_found;
-            end else begin
-              index <= index_next;
             end
           end
 
@@ -258,6 +291,7 @@ module merger
 
       if (abort) begin
         state       <= IDLE;
+        loading     <= 1'b0;
         issuing     <= 1'b0;
         held_valid  <= 1'b0;
         frame_valid <= 1'b0;

@@ -44,51 +44,58 @@ module sector_path
   // FRAME TIMER
   logic                      slot_active;
   logic                      slot_open;
+  logic                      restart;
+  logic                      epoch;
   logic                      close;
   logic [31:0]               close_frame;
-  logic [HYBRIDS-1:0]         close_missing;
-  logic [3:0]                close_flags;
-  logic [HYBRIDS-1:0]         done_valid;
-  logic [HYBRIDS-1:0][1:0]    done_slot;
-  logic [HYBRIDS-1:0]         done_truncated;
-  logic [HYBRIDS-1:0]         done_dropped;
+  logic [HYBRIDS-1:0]         close_good;
+  logic [HYBRIDS-1:0]         close_bad;
+  logic                      cut_warning;
+  logic [3:0]                cut_warning_frame;
 
   frame_timer frame_timer (
-    .clk             (clk),
-    .rst             (rst),
-    .board_rst       (board_rst),
-    .skew            (skew),
-    .header_valid    (header_valid),
-    .header_frame    (header_frame),
-    .end_valid       (end_valid),
-    .end_invalid     (end_invalid),
-    .end_lost        (end_lost),
-    .aligned         (aligned),
-    .done_valid      (done_valid),
-    .done_slot       (done_slot),
-    .done_truncated  (done_truncated),
-    .done_dropped    (done_dropped),
-    .locked          (locked),
-    .slot_number     (slot_number),
-    .slot_active     (slot_active),
-    .slot_open       (slot_open),
-    .close           (close),
-    .close_frame     (close_frame),
-    .close_missing   (close_missing),
-    .close_flags     (close_flags),
-    .lost_sync_count (lost_sync_count)
+    .clk               (clk),
+    .rst               (rst),
+    .board_rst         (board_rst),
+    .skew              (skew),
+    .header_valid      (header_valid),
+    .header_frame      (header_frame),
+    .aligned           (aligned),
+    .locked            (locked),
+    .slot_number       (slot_number),
+    .slot_active       (slot_active),
+    .slot_open         (slot_open),
+    .restart           (restart),
+    .epoch             (epoch),
+    .cut_warning       (cut_warning),
+    .cut_warning_frame (cut_warning_frame),
+    .close             (close),
+    .close_frame       (close_frame),
+    .close_good        (close_good),
+    .close_bad         (close_bad),
+    .lost_sync_count   (lost_sync_count)
   );
 
   // BANK SELECTION
+  // Registered for the slot now and the slot after it, because every clusterer takes the bank
+  // in the cycle it accepts a header, which can be the first cycle of a new slot.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0]        switch_distance;  // sign only
+  logic [31:0]        distance_now, distance_after;   // sign only
   /* verilator lint_on UNUSEDSIGNAL */
+  logic               new_now, new_after;
   logic               use_new;
   logic [HYBRIDS-1:0] old_busy;
   logic               new_slot_opened;
 
-  assign switch_distance = slot_number - switch_frame;
-  assign use_new         = switch_pending && !switch_distance[31];
+  assign distance_now   = slot_number - switch_frame;
+  assign distance_after = slot_number + 32'd1 - switch_frame;
+
+  always_ff @(posedge clk) begin
+    new_now   <= !distance_now[31];
+    new_after <= !distance_after[31];
+  end
+
+  assign use_new = switch_pending && (slot_open ? new_after : new_now);
 
   always_ff @(posedge clk) begin
     if (rst || !switch_pending) begin
@@ -106,11 +113,14 @@ module sector_path
 
   // HYBRIDS
   logic [HYBRIDS-1:0]            settled;
+  logic [HYBRIDS-1:0]            present, present_invalid, present_truncated;
   logic [HYBRIDS-1:0][4:0]       own_count, left_count, right_count;
   logic [HYBRIDS-1:0][8:0]       own_base, left_base, right_base;
   logic [HYBRIDS-1:0][7:0]       own_pair, left_pair, right_pair;
   logic [HYBRIDS-1:0][1:0][14:0] own_data, left_data, right_data;
   logic [SECTORS-1:0][7:0]       source_pair;
+  logic [SECTORS-1:0][11:0]      source_select;
+  logic [HYBRIDS-1:0]            own_select, left_select, right_select;
 
   for (genvar h = 0; h < HYBRIDS; h++) begin : hybrid
     localparam int SECTOR = h / LAYERS;
@@ -119,47 +129,75 @@ module sector_path
     assign own_pair[h]   = source_pair[SECTOR];
     assign left_pair[h]  = source_pair[(SECTOR + SECTORS - 1) % SECTORS];
     assign right_pair[h] = source_pair[(SECTOR + 1) % SECTORS];
+    assign own_select[h]   = source_select[SECTOR][3 * (h % LAYERS) + 1];
+    assign left_select[h]  = source_select[(SECTOR + SECTORS - 1) % SECTORS][3 * (h % LAYERS) + 2];
+    assign right_select[h] = source_select[(SECTOR + 1) % SECTORS][3 * (h % LAYERS)];
 
     hybrid_path hybrid_path (
-      .clk            (clk),
-      .rst            (rst),
-      .header_valid   (header_valid[h]),
-      .hit_valid      (hit_valid[h]),
-      .hit_strip      (hit_strip[h]),
-      .hit_height     (hit_height[h]),
-      .end_valid      (end_valid[h]),
-      .end_lost       (end_lost[h]),
-      .aligned        (aligned[h]),
-      .frame_error    (frame_error[h]),
-      .slot_active    (slot_active),
-      .slot_number    (slot_number),
-      .use_new        (use_new),
-      .bank_old       (bank_old),
-      .bank_new       (bank_new),
-      .route_old      (route_old[h]),
-      .route_new      (route_new[h]),
-      .old_busy       (old_busy[h]),
-      .done_valid     (done_valid[h]),
-      .done_slot      (done_slot[h]),
-      .done_truncated (done_truncated[h]),
-      .done_dropped   (done_dropped[h]),
-      .close          (close),
-      .close_frame    (close_frame),
-      .close_missing  (close_missing[h]),
-      .settled        (settled[h]),
-      .own_count      (own_count[h]),
-      .own_base       (own_base[h]),
-      .own_pair       (own_pair[h]),
-      .own_data       (own_data[h]),
-      .left_count     (left_count[h]),
-      .left_base      (left_base[h]),
-      .left_pair      (left_pair[h]),
-      .left_data      (left_data[h]),
-      .right_count    (right_count[h]),
-      .right_base     (right_base[h]),
-      .right_pair     (right_pair[h]),
-      .right_data     (right_data[h])
+      .clk               (clk),
+      .rst               (rst),
+      .header_valid      (header_valid[h]),
+      .hit_valid         (hit_valid[h]),
+      .hit_strip         (hit_strip[h]),
+      .hit_height        (hit_height[h]),
+      .end_valid         (end_valid[h]),
+      .end_invalid       (end_invalid[h]),
+      .end_lost          (end_lost[h]),
+      .aligned           (aligned[h]),
+      .frame_error       (frame_error[h]),
+      .slot_active       (slot_active),
+      .slot_number       (slot_number[3:0]),
+      .restart           (restart),
+      .epoch             (epoch),
+      .cut_warning       (cut_warning),
+      .cut_warning_frame (cut_warning_frame),
+      .use_new           (use_new),
+      .bank_old          (bank_old),
+      .bank_new          (bank_new),
+      .route_old         (route_old[h]),
+      .route_new         (route_new[h]),
+      .old_busy          (old_busy[h]),
+      .close             (close),
+      .close_frame       (close_frame[3:0]),
+      .close_good        (close_good[h]),
+      .settled           (settled[h]),
+      .present           (present[h]),
+      .present_invalid   (present_invalid[h]),
+      .present_truncated (present_truncated[h]),
+      .own_count         (own_count[h]),
+      .own_base          (own_base[h]),
+      .own_pair          (own_pair[h]),
+      .own_select        (own_select[h]),
+      .own_data          (own_data[h]),
+      .left_count        (left_count[h]),
+      .left_base         (left_base[h]),
+      .left_pair         (left_pair[h]),
+      .left_select       (left_select[h]),
+      .left_data         (left_data[h]),
+      .right_count       (right_count[h]),
+      .right_base        (right_base[h]),
+      .right_pair        (right_pair[h]),
+      .right_select      (right_select[h]),
+      .right_data        (right_data[h])
     );
+  end
+
+  // FRAME OUTCOME
+  // Every router shows the new close two cycles after it, so the close clears the settled
+  // register. Once it is set, the heads have not moved for two cycles and the registered
+  // flags below already describe the closed frame.
+  logic               all_settled;
+  logic [HYBRIDS-1:0] closed_bad;
+  logic [3:0]         frame_flags;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      all_settled <= 1'b0;
+    else
+      all_settled <= !close && &settled;
+    if (close)
+      closed_bad <= close_bad;
+    frame_flags <= {|present_invalid, |present_truncated, |closed_bad, |(~present & ~closed_bad)};
   end
 
   // MERGERS
@@ -167,42 +205,39 @@ module sector_path
     localparam int LEFT  = (s + SECTORS - 1) % SECTORS;
     localparam int RIGHT = (s + 1) % SECTORS;
 
-    logic [11:0]            source_settled;
     logic [11:0][4:0]       source_count;
     logic [11:0][8:0]       source_base;
     logic [11:0][1:0][14:0] source_data;
 
     for (genvar l = 0; l < LAYERS; l++) begin : layer
-      assign source_settled[3 * l]     = settled[LAYERS * LEFT + l];
       assign source_count[3 * l]       = right_count[LAYERS * LEFT + l];
       assign source_base[3 * l]        = right_base[LAYERS * LEFT + l];
       assign source_data[3 * l]        = right_data[LAYERS * LEFT + l];
-      assign source_settled[3 * l + 1] = settled[LAYERS * s + l];
       assign source_count[3 * l + 1]   = own_count[LAYERS * s + l];
       assign source_base[3 * l + 1]    = own_base[LAYERS * s + l];
       assign source_data[3 * l + 1]    = own_data[LAYERS * s + l];
-      assign source_settled[3 * l + 2] = settled[LAYERS * RIGHT + l];
       assign source_count[3 * l + 2]   = left_count[LAYERS * RIGHT + l];
       assign source_base[3 * l + 2]    = left_base[LAYERS * RIGHT + l];
       assign source_data[3 * l + 2]    = left_data[LAYERS * RIGHT + l];
     end
 
     merger merger (
-      .clk            (clk),
-      .rst            (rst),
-      .close          (close),
-      .close_frame    (close_frame),
-      .close_missing  (close_missing[LAYERS * s +: LAYERS]),
-      .close_flags    (close_flags),
-      .source_settled (source_settled),
-      .source_count   (source_count),
-      .source_base    (source_base),
-      .source_pair    (source_pair[s]),
-      .source_data    (source_data),
-      .frame_valid    (frame_valid[s]),
-      .frame_ready    (frame_ready[s]),
-      .frame_data     (frame_data[s]),
-      .frame_space    (frame_space[s])
+      .clk           (clk),
+      .rst           (rst),
+      .close         (close),
+      .close_frame   (close_frame),
+      .settled       (all_settled),
+      .layer_present (present[LAYERS * s +: LAYERS]),
+      .frame_flags   (frame_flags),
+      .source_count  (source_count),
+      .source_base   (source_base),
+      .source_pair   (source_pair[s]),
+      .source_select (source_select[s]),
+      .source_data   (source_data),
+      .frame_valid   (frame_valid[s]),
+      .frame_ready   (frame_ready[s]),
+      .frame_data    (frame_data[s]),
+      .frame_space   (frame_space[s])
     );
   end
 

@@ -2,7 +2,9 @@
 
 All runs use `make sector-ooc-<top>`: yosys `synth_ecp5 -nowidelut`, then
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 133`
-on one thread. The target is 133 MHz, a third above wclk.
+on one thread, with the seed set by `SECTOR_SEED` (default 1). `SECTOR_PLACER=heap` selects
+the HeAP placer instead. The target is 133 MHz, a third above wclk. `make sector-stat` gives
+the cell counts of each unit synthesized alone.
 
 ## One hybrid (`hybrid_path`, clusterer and router)
 
@@ -42,46 +44,138 @@ The multiplier is the centroid product.
 
 ## Whole path (`sector_path`)
 
-This run failed. The routed result is 62.1 MHz.
+### Timing
 
-```
-ERROR: Max frequency for clock 'clk': 62.14 MHz (FAIL at 133.00 MHz)
-Info:              DP16KD:      48/    208    23%
-Info:          MULT18X18D:      24/    156    15%
-Info:          TRELLIS_FF:   15708/  83640    18%
-Info:        TRELLIS_COMB:   35694/  83640    42%
-Info:        TRELLIS_RAMW:    1056/  10455    10%
-```
+The first run of the whole path failed at 62.1 MHz inside the frame timer. The end of an
+agreement round, the arrival slot of the completing header, the mismatch compare, the load
+decision, the close gating and the enables of the lost-sync counters all fell in one cycle.
+The round result, the arrival slot and the load decision now have a register each. The ages
+of the candidate headers keep counting through these stages, so a load still places the
+completing header at cycle 100 of its slot, three cycles later than before. The close and the
+lost-sync counters use only registered terms, and the counters move one cycle after the close.
 
-The critical path (16.1 ns, 35 cells) lies inside the frame timer. It starts at the
-registered rank of the scan, passes the round result, the arrival-slot subtraction, the
-mismatch compare and the load decision, and ends at the enables of the lost-sync
-counters through the close gating. The fix is to register the round result and the
-load decision, so the load takes effect two cycles after the last candidate, with the
-age of the completing header advanced to match. That change has not been made or run.
-Paths between the mergers and the routers of neighbouring sectors have not been seen
-yet because the timer path hides them.
+Once the timer was out of the way, every run showed a path between units, because the path is
+flattened and the 24 hybrids spread over most of the die:
 
-## Resources against the estimates
+- The router heads fed an AND of twelve settled flags that enabled the merger's count
+  registers. The routers now register their settled flag, counts, bases and frame outcome,
+  and one register of the AND over all 24 routers feeds the six mergers. A close clears the
+  settled flags for a cycle, so a merger never takes the view of the previous close.
+- The merger selected the base of a source, added the index, tested for a pair and compared
+  the new index in one cycle. A source now has a cycle of its own in which its base and count
+  are loaded, and the read loop only steps a registered address and count.
+- The bank of every clusterer came from `slot_number - switch_frame`. It is now registered
+  for the current slot and for the next one, which the first cycle of a slot uses.
+- `slot_active` reached every clusterer through logic shared with the timer. The timer now
+  clears it one cycle before a load, so a clusterer no longer needs the load to refuse a
+  header. The cut reaches the clusterers one cycle early as a warning, and they register
+  the decision to abandon a frame. Yosys still shared the acceptance term of a clusterer
+  with the header record of the timer (run 10), so the timer now takes its header results
+  from its recent-header registers one cycle after arrival.
+- The router block RAM output went through the OR of the twelve sources. Every router read
+  now takes two registers, the copy FIFOs too so that all sources answer alike, and the OR
+  has a register of its own.
+- The centroid quotient register sits by the multiplier, and the clamp and position add after
+  it were one stage. They are two stages now.
+- The router took the cluster stream from a clusterer that the placer had put across the die
+  straight into its route lookup and band compare. The stream is now registered first.
 
-Figures from yosys `stat` of each module synthesized alone (a CCU2C counts as two LUTs,
-a DPR16X4 as two LUTs and one RAMW).
+From run 6 on, the worst path moves between units from run to run, and in run 9 it lies
+inside a single clusterer whose cells the placer spread over 50 columns. The hybrid path alone
+reached 153 MHz before these changes. The remaining gap is the placement of 24 copies of a
+small unit over the whole die, which a floorplan of the hybrids by sector, as the
+architecture plans for the full design, should address.
 
-| Unit | Count | LUT4 | LUTs each | Total | Estimate |
-|---|---|---|---|---|---|
-| clusterer | 24 | 206 + 41 CCU2C + 8 DPR16X4 | 304 | 7,300 | 14,400 |
-| router | 24 | 201 + 100 CCU2C + 36 DPR16X4 | 473 | 11,350 | |
-| merger | 6 | 708 + 45 CCU2C | 798 | 4,790 | |
-| router and merger | | | | 16,140 | 4,800 |
-| frame timer and monitor | 1 | 4,135 + 520 CCU2C | 5,175 | 5,175 | 1,200 |
+| Run | Fmax (MHz) | TRELLIS_COMB | Critical path |
+|---|---|---|---|
+| 1 | 62.1 | 35,694 | timer rank to round result, load decision and lost-sync counters |
+| 2 | 76.3 | 33,466 | router stale to the settled AND and the merger count registers |
+| 3 | 90.9 | 32,255 | merger base selection, address, pair test and index compare |
+| 4 | 107.2 | 31,240 | `slot_number - switch_frame` to the bank of every clusterer |
+| 5 | 114.8 | 31,434 | `slot_active` to clusterer acceptance and the cut compare |
+| 6 | 116.9 | 31,403 | router block RAM output to the merger OR |
+| 7 | 115.0 | 31,390 | centroid quotient across the die to clamp and position add |
+| 8 | 104.3 | 31,502 | clusterer bank bit across the die to the router band compare |
+| 9 | 102.0 | 31,356 | inside one clusterer, piece state placed 50 columns from its logic |
+| 10 | 115.3 | 31,430 | `slot_active` through a term shared by a clusterer and the timer |
+| 11 | 121.0 | 31,430 | as run 10 with HeAP, router count FIFO head to stale and settled |
 
-The clusterers are well inside their estimate, with one block RAM and one multiplier
-each as planned. The routers and mergers are more than three times the estimate. Most
-of a router goes to the 32-bit slot tags (count FIFO in LUT RAM and the stale compare)
-and to the two 64-deep copy FIFOs in LUT RAM. The frame timer is four times its
-estimate, mainly in the 24-way agreement scan and the per-slot outcome records.
+Run 11 is the netlist of run 10 placed by HeAP instead of the static placer. Its worst path
+lies inside one router, whose count FIFO and cleaner the placer spread over 25 columns.
 
-## Not checked
+### Area
 
-- The whole path does not meet 133 MHz, see above.
-- Hold and the merger-to-router paths across the die have not been examined.
+Cell counts of each unit synthesized alone, from `make sector-stat`. A CCU2C counts as two
+LUTs and a DPR16X4 as two LUTs.
+
+| Unit | Count | LUT4, CCU2C, DPR16X4 before | LUTs each before | after | LUTs each after | Total before | Total after | Estimate |
+|---|---|---|---|---|---|---|---|---|
+| clusterer | 24 | 206, 41, 8 | 304 | 210, 41, 2 | 296 | 7,296 | 7,104 | 14,400 |
+| router | 24 | 201, 100, 36 | 473 | 217, 74, 30 | 425 | 11,352 | 10,200 | |
+| merger | 6 | 708, 45, 0 | 798 | 598, 42, 0 | 682 | 4,788 | 4,092 | |
+| router and merger | | | | | | 16,140 | 14,292 | 4,800 |
+| frame timer and monitor | 1 | 4,135, 520, 0 | 5,175 | 2,641, 543, 12 | 3,751 | 5,175 | 3,751 | 1,200 |
+| sum | | | | | | 28,611 | 25,147 | 20,400 |
+
+The routers grew by about 90 flip-flops each (352 against 264) for the registers that cut the
+paths between units.
+
+The changes that saved area:
+
+- Slot tags. Clusterers and routers keep five bits per frame, an epoch bit and the low four
+  bits of the slot. A frame still open at the cut of its slot is abandoned in that cycle,
+  since it can no longer count, so no frame lives longer than about two slots. The epoch
+  changes at every load, and the routers drop entries of the old epoch. The 32-bit slot
+  number stays in the timer.
+- Frame outcome. Whether a frame ended before the cut, was kept, was invalid or was truncated
+  now travels with the frame into the spare bits of the router's count FIFO, and the router
+  reports it for the closed slot. The timer no longer keeps four records of five vectors of
+  24 bits. It keeps the header result of each hybrid and slot in LUT RAM.
+- Merger. The twelve-way data select is an OR of router outputs that are zero unless
+  selected. The band compares of the router work on eleven bits.
+
+One change costs area. For the fallback load the agreement scan counts, for a candidate
+numbered Y, the recent headers numbered Y or Y + 1, which needs a second comparator per
+hybrid. The members of one group change to the next number one by one, so that group always
+holds them all, and a tie no longer depends on the order in which headers arrive (timer
+testbench case G, which the previous RTL fails).
+
+The routers and the timer are still far above the estimates. The largest single item is the
+pair of 64-entry copy FIFOs in LUT RAM in each router. Four frames of 16 copies can be held at
+once when SKEW is near 255, so the depth cannot simply be halved. A block RAM per merger layer,
+written by the three routers of that layer, would remove the 48 copy FIFOs and most of their
+pointer logic, but needs an arbiter for three writers, and it is not done. The route table
+lookup (two twelve-way selects of three bits per router) would shrink if the tables were held
+in LUT RAM behind a settings write port, which changes the ports of `sector_path`. The timer
+keeps 24 parallel 16-bit comparators twice over for its scan.
+
+### Verification
+
+Every change was followed by these runs, and all of them pass on the final RTL:
+
+- the 18 model cases, sector frames compared word for word with `model.pipeline.run`;
+- the frame timer testbench at SKEW 0, 60, 99, 100, 101, 200 and 255, including the new
+  cases G (two equal groups at different phases never load) and H (the fallback places the
+  last header of the group at cycle 100), and a check that every cut lands at cycle
+  100 + SKEW and follows its warning by one cycle;
+- a comparison of the new `sector_path` against the previous RTL in 40 random runs of 50
+  frames with wrong numbers, skipped frames, alignment loss, lost and invalid ends, and ends
+  placed within three cycles of the cut. Sector words, closes and lost-sync counts agree.
+
+A late cut planted in a copy of the clusterer makes the comparison fail in 39 of 40 runs. In
+runs where all links jump to a new number, the new RTL writes one more empty sector frame just
+before the reload, because its load comes three cycles later. That is the only difference
+seen.
+
+### Not checked
+
+- The whole path does not meet 133 MHz. The best routed result is 121.0 MHz (run 11, HeAP),
+  and the best with the static placer is 116.9 MHz (run 6). Runs 10 and 11 are the final RTL
+  except for the timer header record. A run of the final RTL (static placer, seed 1) had not
+  finished when this record was written, and no second seed has been run.
+- The hybrid path was not run again after these changes.
+- Hold and the paths across the die in the full design have not been examined.
+- The testbenches live in the build tree and are not part of the project's test targets.
+- A merger that is still busy at the next close misses that close. We estimate the worst
+  case (four layers of 63 records and twelve source loads) at about 175 cycles against 200,
+  but no test measures it.
