@@ -6,7 +6,7 @@ LINT_CONFIG := $(sort $(wildcard rtl/*.vlt rtl/*/*.vlt))
 
 lint:
 	verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module barwing_top \
-	  $(LINT_CONFIG) $(RTL_FILES) $(sort $(wildcard tb/prims/*.v))
+	  $(LINT_CONFIG) tb/prims/lint.vlt $(RTL_FILES) $(sort $(wildcard tb/prims/*.v))
 
 CI_FIRST  := lint model-test pins-check pins-test pins-smoke \
              unit-cluster-centroid unit-cluster-clusterer unit-link-frame unit-link-rx unit-sector \

@@ -47,7 +47,7 @@ module barwing_top
   // CLOCKS AND RESETS
   logic eclk_left, eclk_right, wclk, wclk_r, sclk, sclk_shift, mclk, rclk;
   logic wclk_rst, wclk_r_rst, sclk_rst, mclk_rst, rclk_rst;
-  logic wclk_board_rst, sclk_board_rst, mclk_board_rst, rclk_board_rst;
+  logic wclk_board_rst, mclk_board_rst, rclk_board_rst;
   logic [3:0] pll_lock;
   logic [4:0] soft_reset;
 
@@ -55,7 +55,7 @@ module barwing_top
     .ref_clk, .board_rst_n, .soft_reset,
     .eclk_left, .eclk_right, .wclk, .wclk_r, .sclk, .sclk_shift, .mclk, .rclk,
     .wclk_rst, .wclk_r_rst, .sclk_rst, .mclk_rst, .rclk_rst,
-    .wclk_board_rst, .sclk_board_rst, .mclk_board_rst, .rclk_board_rst, .pll_lock
+    .wclk_board_rst, .sclk_board_rst(), .mclk_board_rst, .rclk_board_rst, .pll_lock
   );
 
   // LINK RECEIVERS
