@@ -35,15 +35,26 @@ module queue_bench
   output int failed,
   output bit done
 );
-  localparam real SHIFT_NS = 5.0;   // sclk_shift behind sclk
-  localparam real TCO_NS   = 3.1;
-  localparam real TOH_NS   = 1.0;
-  localparam real TRACE_NS = 0.6;
+  // SRAM and board figures of the specification and the interface note, all assumed
+  localparam real PERIOD_NS = 8.0;
+  localparam real SHIFT_NS  = 4 * 4.0 / 3;  // sclk_shift behind sclk, four VCO periods at 750 MHz
+  localparam real TOUT_NS   = 4.5;          // sclk to FPGA pin, SRAM clock and outputs alike
+  localparam real TIN_NS    = 0.5;          // FPGA pin to capture register
+  localparam real TRACE_NS  = 0.6;          // board, each way
+  localparam real TCO_NS    = 3.1;
+  localparam real TOH_NS    = 1.0;
+  localparam real TS_NS     = 1.4;
+  localparam real TH_NS     = 0.4;
+  localparam real TOEHZ_NS  = 3.0;          // SRAM lets go of DQ after oe_n rises
+  localparam real CAPTURE_NS = 0.2;         // setup and hold of the capture register
 
   logic clk = 0;
   logic clk_shift = 0;
-  always #4 clk = ~clk;
-  always @(clk) clk_shift <= #(SHIFT_NS) clk;
+  always #(PERIOD_NS / 2) clk = ~clk;
+  initial begin
+    #(SHIFT_NS);
+    forever #(PERIOD_NS / 2) clk_shift = ~clk_shift;
+  end
 
   // DUT
   logic        rst = 0;
@@ -85,71 +96,156 @@ module queue_bench
   endtask
 
   // SRAM MODEL
-  // Pins are sampled at the rising edge, the phy launches them half a period earlier. An
-  // access starts with ce_n and adsc_n low, becomes a write when gw_n is low at the next
-  // edge, and otherwise drives read data from tCO after the second edge to tOH after the
-  // third.
+  // The SRAM clock leaves through an output register like every other pin, so the SRAM sees
+  // clock, address, control and write data all delayed by TOUT_NS + TRACE_NS. The model
+  // therefore works on the phy's pins and sclk edges, and only the read data carry the full
+  // path: they reach the capture register TOUT_NS + TRACE_NS + tCO + TRACE_NS + TIN_NS after
+  // sclk edge k + 2, and leave it with tOH after edge k + 3.
+  //
+  // An access starts at edge k with ce_n and adsc_n low. gw_n at edge k + 1 decides: low
+  // writes the DQ pins of that edge, high reads. The pins must hold from tS before to tH
+  // after the edges that sample them. The SRAM drives DQ while oe_n is low and lets go
+  // TOEHZ_NS after it rises.
+  //
+  // The model keeps to fixed delays after each edge. Verilator 5.046 evaluates the right side
+  // of "q <= #d x" when the delay ends, which made a delayed clock run on the wrong phase,
+  // and a read forked with its word as argument was seen to return the word of the next read.
+  localparam real PATH_NS  = TOUT_NS + TRACE_NS + TRACE_NS + TIN_NS;
+  localparam real START_NS = PATH_NS + TCO_NS - PERIOD_NS;  // after edge k + 3
+  localparam real END_NS   = PATH_NS + TOH_NS;              // after edge k + 3
+
+  localparam logic [35:0] NOT_VALID = 36'hBAD_BAD_BAD;
+
   logic [35:0] memory [int];
   bit          access_open = 0;
   logic [19:0] access_address;
-  bit          sram_driving = 0;
-  logic [35:0] sram_word;
+  logic [35:0] read_back = NOT_VALID;     // at the capture register
+  assign pin_dq_i = read_back;
+
   int          contention = 0;
   int          pin_faults = 0;
-  int          reads_due [$];      // edges at which oe_n must be low
+  longint      edge_count = 0;
+  bit          oe_due [8];                // oe_n low in the cycle ending at this edge, modulo 8
+  bit          data_due [8];              // read data whose edge k + 2 this is, modulo 8
+  logic [35:0] data_word [8];
+  logic        oe_level = 1;              // oe_n in the middle of the cycle
+  realtime     oe_rise = -100;
 
-  assign pin_dq_i = sram_driving ? sram_word : 36'hBAD_BAD_BAD;
+  logic [95:0] pins;
+  logic [95:0] pins_before;               // tS before the edge
+  bit          reset_before;
+  bit          sampled = 0;
+  assign pins = {pin_addr, pin_ce_n, pin_adsc_n, pin_gw_n, pin_oe_n, pin_dq_o, pin_dq_oe};
 
-  task automatic drive_read(input logic [35:0] word);
-    #(8 + TCO_NS + TRACE_NS);  // called at the edge after the address edge
-    sram_word = word;
-    sram_driving = 1;
-    #(8 + TOH_NS - TCO_NS);
-    sram_driving = 0;
+  task automatic fault(input string message);
+    pin_faults++;
+    if (pin_faults <= 5) fail($sformatf("SRAM pins: %s", message));
   endtask
 
-  longint edge_count = 0;
-
-  // pins as the SRAM sees them just before its clock edge
-  logic [19:0] snap_addr;
-  logic        snap_ce_n, snap_adsc_n, snap_gw_n, snap_oe_n;
-  logic [35:0] snap_dq_o, snap_dq_oe;
-  always @(negedge clk) begin
-    #3.4;
-    {snap_addr, snap_ce_n, snap_adsc_n, snap_gw_n, snap_oe_n} =
-      {pin_addr, pin_ce_n, pin_adsc_n, pin_gw_n, pin_oe_n};
-    snap_dq_o = pin_dq_o;
-    snap_dq_oe = pin_dq_oe;
+  initial begin
+    if (START_NS <= 0 || END_NS <= START_NS || END_NS >= START_NS + PERIOD_NS)
+      fail("board figures outside the range of the SRAM model");
   end
+
+  always @(negedge clk) begin
+    oe_level = pin_oe_n;
+    #(PERIOD_NS / 2 - TS_NS);
+    pins_before = pins;
+    reset_before = rst;
+    sampled = 1;
+  end
+
   always @(posedge clk) begin
+    #(TH_NS);
+    if (sampled) sram_edge(pins);
+  end
+
+  task automatic sram_edge(input logic [95:0] pins_after);
+    logic [19:0] address;
+    logic        ce_n, adsc_n, gw_n, oe_n;
+    logic [35:0] dq_o, dq_oe;
+    {address, ce_n, adsc_n, gw_n, oe_n, dq_o, dq_oe} = pins_before;
     edge_count++;
+    if (pins_after[75:73] != pins_before[75:73]) fault("ce_n, adsc_n or gw_n within tS or tH");
+    if (reset_before && ({ce_n, adsc_n, gw_n, oe_n} != 4'b1111 || dq_oe != '0))
+      fault("pins not idle in reset");
+
+    if (oe_due[edge_count % 8] == oe_level)
+      fault($sformatf("oe_n %b in the cycle before edge %0d", oe_level, edge_count));
+    oe_due[edge_count % 8] = 0;
+
     if (access_open) begin
       access_open = 0;
-      if (!snap_gw_n) begin
-        if (snap_dq_oe != '1) pin_faults++;
-        memory[int'(access_address)] = snap_dq_o;
+      if (!gw_n) begin
+        if (dq_oe != '1) fault("write data not driven at the write edge");
+        if (pins_after[71:0] != pins_before[71:0]) fault("write data within tS or tH");
+        memory[int'(access_address)] = dq_o;
       end else begin
-        fork drive_read(memory.exists(int'(access_address)) ? memory[int'(access_address)]
-                                                           : 36'h0DE_ADD_EAD);
-        join_none
-        reads_due.push_back(int'(edge_count + 1));
-        reads_due.push_back(int'(edge_count + 2));
+        data_due[(edge_count + 1) % 8] = 1;
+        data_word[(edge_count + 1) % 8] = memory.exists(int'(access_address)) ?
+                                          memory[int'(access_address)] : 36'h0DE_ADD_EAD;
+        oe_due[(edge_count + 1) % 8] = 1;
+        oe_due[(edge_count + 2) % 8] = 1;
       end
+    end else if (!gw_n) begin
+      fault("gw_n low without an access at the edge before");
     end
-    if (!snap_ce_n && !snap_adsc_n) begin
+    if (!ce_n && !adsc_n) begin
+      if (pins_after[95:76] != pins_before[95:76]) fault("address within tS or tH");
       access_open = 1;
-      access_address = snap_addr;
+      access_address = address;
     end
-    while (reads_due.size() > 0 && reads_due[0] < edge_count) void'(reads_due.pop_front());
-    if (reads_due.size() > 0 && reads_due[0] == edge_count && snap_oe_n) pin_faults++;
+  endtask
+
+  // read data at the capture register, for the read whose edge k + 2 was the edge before
+  always @(posedge clk) begin
+    int slot;
+    #(START_NS);
+    slot = int'((edge_count + 7) % 8);
+    if (data_due[slot]) begin
+      read_back = data_word[slot];
+      data_due[slot] = 0;
+    end
+    #(END_NS - START_NS);
+    read_back = NOT_VALID;
   end
 
-  always @(posedge clk or negedge clk) begin
-    #0.3;
-    if (sram_driving && (pin_dq_oe != '0)) contention++;
-    #3.5;
-    if (sram_driving && (pin_dq_oe != '0)) contention++;
+  // both sides driving DQ
+  logic oe_previous = 1;
+  always @(pin_oe_n or pin_dq_oe) begin
+    if (pin_oe_n && !oe_previous) oe_rise = $realtime;
+    oe_previous = pin_oe_n;
+    if (pin_dq_oe != '0 && (!pin_oe_n || $realtime - oe_rise < TOEHZ_NS)) begin
+      contention++;
+      if (contention <= 3)
+        fail($sformatf("DQ driven by both sides, oe_n %b, %.2f ns after oe_n rose", pin_oe_n,
+                       $realtime - oe_rise));
+    end
   end
+
+  // CAPTURE MARGINS
+  // Time from the last change of the read data to each sclk_shift edge that takes a word,
+  // and from that edge to the next change.
+  realtime read_back_change = 0;
+  realtime last_capture = 0;
+  bit      capture_open = 0;
+  real     setup_margin = 1.0e9;
+  real     hold_margin = 1.0e9;
+  int      captures = 0;
+
+  always @(read_back) begin
+    if (capture_open && $realtime - last_capture < hold_margin)
+      hold_margin = $realtime - last_capture;
+    capture_open = 0;
+    read_back_change = $realtime;
+  end
+  always @(posedge clk_shift)
+    if (read_back != NOT_VALID) begin
+      if ($realtime - read_back_change < setup_margin) setup_margin = $realtime - read_back_change;
+      last_capture = $realtime;
+      capture_open = 1;
+      captures++;
+    end
 
   // FRAME FIFOS
   // Ring buffers written by the case process at the tail and read by the clocked process at
@@ -171,32 +267,58 @@ module queue_bench
       in_data[s] <= frame_memory[s][frame_head[s] % 4096];
       in_level[s] <= frame_count(s) > 1023 ? 10'd1023 : 10'(frame_count(s));
       out_ready[s] <= read_reset[s] == 0 && !rst;
-      out_space[s] <= (read_reset[s] > 0 || rst) ? 10'd0 : 10'(read_depth - read_fifo[s].size());
+      out_space[s] <= (read_reset[s] > 0 || rst) ? 10'd0 : 10'(read_depth - read_count(s));
     end
 
   // READ FIFOS AND READERS
+  // Per-sector storage is kept in fixed arrays with counts. Verilator 5.046 turns a push_back
+  // into a bound-checked element of an unpacked array of queues into a push into one shared
+  // temporary, which mixes the sectors' words.
+  localparam int ITEMS = 256;
   int          read_depth = 4;
-  logic [35:0] read_fifo [3][$];
+  logic [35:0] read_fifo [3][16];
+  int          read_head [3] = '{0, 0, 0};
+  int          read_tail [3] = '{0, 0, 0};
   int          read_reset [3] = '{0, 0, 0};
   bit          held [3] = '{0, 0, 0};
   int          out_words [3] = '{0, 0, 0};
   bit          discarding [3] = '{0, 0, 0};
-  string       received [3][$];
-  logic [35:0] partial [3][$];
+  string       received [3][ITEMS];
+  int          received_count [3] = '{0, 0, 0};
+  logic [35:0] partial [3][ITEMS];
+  int          partial_count [3] = '{0, 0, 0};
 
+  function automatic int read_count(input int s);
+    return read_tail[s] - read_head[s];
+  endfunction
+
+  function automatic bit frame_start(input logic [35:0] word);
+    return word[35] && (word[34:33] == CTRL_HEADER || word[34:33] == CTRL_RUN_START);
+  endfunction
+
+  task automatic receive(input int s, input string item);
+    if (received_count[s] < ITEMS) received[s][received_count[s]] = item;
+    received_count[s]++;
+  endtask
 
   // a sector frame or run from the words of one reader
   task automatic reader_word(input int s, input logic [35:0] word);
     if (discarding[s]) begin
-      if (!(word[35] && (word[34:33] == CTRL_HEADER || word[34:33] == CTRL_RUN_START))) return;
+      if (!frame_start(word)) return;
       discarding[s] = 0;
     end
-    if (word[35] && (word[34:33] == CTRL_HEADER || word[34:33] == CTRL_RUN_START) &&
-        partial[s].size() > 0)
-      fail($sformatf("sector %0d: frame start inside a frame", s));
-    if (word[35] && (word[34:33] == CTRL_HEADER || word[34:33] == CTRL_RUN_START))
-      partial[s].delete();
-    partial[s].push_back(word);
+    if (frame_start(word)) begin
+      if (partial_count[s] > 0) fail($sformatf("sector %0d: frame start inside a frame", s));
+      partial_count[s] = 0;
+    end
+    if (partial_count[s] >= ITEMS) begin
+      fail($sformatf("sector %0d: frame longer than %0d words", s, ITEMS));
+      partial_count[s] = 0;
+      discarding[s] = 1;
+      return;
+    end
+    partial[s][partial_count[s]] = word;
+    partial_count[s]++;
     if (word[35] && word[34:33] == CTRL_TRAILER) begin
       logic [35:0] header;
       int          records, number;
@@ -205,7 +327,7 @@ module queue_bench
       records = header[5:0] + header[11:6] + header[17:12] + header[23:18];
       number = {header[32:25], word[23:0]};
       good = header[35] && header[34:33] == CTRL_HEADER &&
-             partial[s].size() == 2 + (records + 1) / 2;
+             partial_count[s] == 2 + (records + 1) / 2;
       for (int k = 0; good && k < records; k++) begin
         logic [35:0] data;
         logic [16:0] expected_record;
@@ -215,26 +337,25 @@ module queue_bench
         if (k % 2 == 1 && !data[34]) good = 0;
       end
       if (!good) fail($sformatf("sector %0d: frame %0d arrives corrupted", s, number));
-      received[s].push_back($sformatf("frame %0d %0d flags %05b missing %04b", number, records,
-                                      word[32:28], word[27:24]));
-      partial[s].delete();
+      receive(s, $sformatf("frame %0d %0d flags %05b missing %04b", number, records,
+                           word[32:28], word[27:24]));
+      partial_count[s] = 0;
     end else if (word[35] && word[34:33] == CTRL_RUN_END) begin
-      if (partial[s].size() != 2 || partial[s][0][34:33] != CTRL_RUN_START)
+      if (partial_count[s] != 2 || partial[s][0][34:33] != CTRL_RUN_START)
         fail($sformatf("sector %0d: run end without its start", s));
       else
-        received[s].push_back($sformatf("run %0d %0d flags %05b missing %04b",
-                                        partial[s][0][31:0], word[23:0], word[32:28],
-                                        word[27:24]));
-      partial[s].delete();
+        receive(s, $sformatf("run %0d %0d flags %05b missing %04b", partial[s][0][31:0],
+                             word[23:0], word[32:28], word[27:24]));
+      partial_count[s] = 0;
     end
   endtask
 
   always @(posedge clk) begin
     if (clear_request) begin
       for (int s = 0; s < 3; s++) begin
-        read_fifo[s].delete();
-        received[s].delete();
-        partial[s].delete();
+        read_head[s] = read_tail[s];
+        received_count[s] = 0;
+        partial_count[s] = 0;
         out_words[s] = 0;
         discarding[s] = 0;
       end
@@ -243,9 +364,9 @@ module queue_bench
     if (flush_request) begin
       for (int s = 0; s < 3; s++) begin
         frame_head[s] = frame_tail[s];
-        read_fifo[s].delete();
+        read_head[s] = read_tail[s];
         discarding[s] = 1;
-        partial[s].delete();
+        partial_count[s] = 0;
       end
       flush_request = 0;
     end
@@ -253,19 +374,24 @@ module queue_bench
       if (rst && (in_ready[s] || out_valid[s])) fail("port open during the manager reset");
       if (in_valid[s] && in_ready[s] && frame_count(s) > 0) frame_head[s]++;
       if (out_valid[s] && out_ready[s]) begin
-        if (read_fifo[s].size() >= read_depth) fail($sformatf("sector %0d read FIFO overrun", s));
-        read_fifo[s].push_back(out_data[s]);
+        if (read_count(s) >= read_depth) begin
+          fail($sformatf("sector %0d read FIFO overrun", s));
+        end else begin
+          read_fifo[s][read_tail[s] % 16] = out_data[s];
+          read_tail[s]++;
+        end
         out_words[s]++;
       end
       if (read_reset[s] > 0) begin
-        read_fifo[s].delete();
+        read_head[s] = read_tail[s];
         read_reset[s]--;
         if (read_reset[s] == 0) begin
           discarding[s] = 1;
-          partial[s].delete();
+          partial_count[s] = 0;
         end
-      end else if (!held[s] && read_fifo[s].size() > 0 && $urandom_range(0, 3) != 0) begin
-        reader_word(s, read_fifo[s].pop_front());
+      end else if (!held[s] && read_count(s) > 0 && $urandom_range(0, 3) != 0) begin
+        reader_word(s, read_fifo[s][read_head[s] % 16]);
+        read_head[s]++;
       end
     end
   end
@@ -295,14 +421,15 @@ module queue_bench
 
   function automatic bit drained();
     for (int s = 0; s < 3; s++)
-      if (frame_count(s) > 0 || occupancy[s] != 0 || read_fifo[s].size() > 0) return 0;
+      if (frame_count(s) > 0 || occupancy[s] != 0 || read_count(s) > 0) return 0;
     return 1;
   endfunction
 
   task automatic run_case(input string path);
     int          handle;
     string       line, command, word;
-    string       expected [3][$];
+    string       expected [3][ITEMS];
+    int          expected_count [3];
     int          s, value, count, records, keep, line_number;
     logic [4:0]  flags;
     logic [3:0]  missing;
@@ -313,6 +440,7 @@ module queue_bench
     end
 
     // fresh start
+    for (int index = 0; index < 3; index++) expected_count[index] = 0;
     rst = 1;
     flush_request = 1;
     clear_request = 1;
@@ -370,8 +498,8 @@ module queue_bench
             // the sclk reset flushes the frame and read FIFOs on both sides
             flush_request = 1;
             repeat (fields[2].atoi()) @(posedge clk);
+            // the next command acts in the first cycle after the release
             rst <= 0;
-            @(posedge clk);
           end else begin
             read_reset[fields[2].atoi()] = fields[3].atoi();
           end
@@ -388,12 +516,11 @@ module queue_bench
         end
         "expect": begin
           s = fields[1].atoi();
-          if (fields[2] == "frame")
-            expected[s].push_back($sformatf("frame %0d %0d flags %05b missing %04b",
-                                            fields[3].atoi(), fields[4].atoi(), flags, missing));
-          else
-            expected[s].push_back($sformatf("run %0d %0d flags %05b missing %04b",
-                                            fields[3].atoi(), fields[4].atoi(), flags, missing));
+          if (expected_count[s] < ITEMS)
+            expected[s][expected_count[s]] = $sformatf("%s %0d %0d flags %05b missing %04b",
+                                                       fields[2], fields[3].atoi(),
+                                                       fields[4].atoi(), flags, missing);
+          expected_count[s]++;
         end
         default: fail($sformatf("%s line %0d: unknown command %s", path, line_number, command));
       endcase
@@ -401,14 +528,14 @@ module queue_bench
     $fclose(handle);
     repeat (200) @(posedge clk);
 
-    if ($test$plusargs("inject_error") && expected[0].size() > 0)
+    if ($test$plusargs("inject_error") && expected_count[0] > 0)
       expected[0][0] = {expected[0][0], " corrupted"};
     for (int index = 0; index < 3; index++) begin
-      check(received[index].size() == expected[index].size(),
+      check(received_count[index] == expected_count[index],
             $sformatf("%s sector %0d: %0d items received, %0d expected", path, index,
-                      received[index].size(), expected[index].size()));
-      foreach (expected[index][item])
-        if (item < received[index].size())
+                      received_count[index], expected_count[index]));
+      for (int item = 0; item < expected_count[index] && item < ITEMS; item++)
+        if (item < received_count[index])
           check(received[index][item] == expected[index][item],
                 $sformatf("%s sector %0d: got \"%s\", expected \"%s\"", path, index,
                           received[index][item], expected[index][item]));
@@ -433,9 +560,12 @@ module queue_bench
         end
       $fclose(handle);
     end
+    $display("measure queue %0d: %0d captures, setup margin %.2f ns, hold margin %.2f ns",
+             QUEUE_WORDS, captures, setup_margin, hold_margin);
+    check(captures > 0 && setup_margin >= CAPTURE_NS && hold_margin >= CAPTURE_NS,
+          $sformatf("read capture margins %.2f and %.2f ns", setup_margin, hold_margin));
     check(contention == 0, $sformatf("DQ driven by both sides %0d times", contention));
-    check(pin_faults == 0, $sformatf("%0d SRAM pin timing faults (write data or oe_n)",
-                                     pin_faults));
+    check(pin_faults == 0, $sformatf("%0d SRAM pin faults", pin_faults));
     done = 1;
   end
 endmodule

@@ -148,32 +148,89 @@ module match_lane
     end
   end
 
+  // INPUT PORT
+  // The driver process queues the words here. This block offers them and retires each one
+  // at the rising edge that sees in_valid and in_ready together, so the next word can follow
+  // in the next cycle and a word is never changed while it waits.
+  typedef struct {
+    logic [35:0] word;
+    int          gap;       // idle cycles before the offer
+    bit          first;     // offered in the first cycle after a reset, which ends with it
+  } feed_t;
+
+  feed_t feed [$];
+  bit    head_started = 0;
+  int    gap_left = 0;
+  int    words_taken = 0;
+  int    resets = 0;
+
+  always @(posedge clk) begin
+    if (in_valid && in_ready) begin
+      void'(feed.pop_front());
+      head_started = 0;
+      words_taken++;
+      last_progress = cycle;
+    end
+    if (!in_valid || in_ready) begin
+      in_valid <= 0;
+      if (feed.size() > 0) begin
+        if (!head_started) begin
+          gap_left = feed[0].gap;
+          head_started = 1;
+        end
+        if (feed[0].first) begin
+          reset <= 0;
+          position = reset_expect_index[resets];
+          resets++;
+          reset_count++;
+          ignoring = 0;
+          in_valid <= 1;
+          in_data <= feed[0].word;
+        end else if (gap_left > 0) begin
+          gap_left--;
+        end else begin
+          in_valid <= 1;
+          in_data <= feed[0].word;
+        end
+      end
+    end
+  end
+
+  task automatic feed_word(input logic [35:0] word, input int gap, input bit first);
+    feed_t entry;
+    entry.word = word;
+    entry.gap = gap;
+    entry.first = first;
+    feed.push_back(entry);
+  endtask
+
+  task automatic feed_drain();
+    while (feed.size() != 0) @(posedge clk);
+  endtask
+
   // DRIVER
   int index = 0;
 
   initial begin
-    int          gap;
-    int          resets;
-    int          accepted;
-    int          reset_after;
+    int pushed;
+    int reset_after;
     #2;
     repeat (5) @(posedge clk);
     reset <= 0;
     index = 0;
-    resets = 0;
+    pushed = 0;
+    reset_after = 0;
     while (!done && index < lines.size()) begin
       line_t item;
       item = lines[index];
+      // the other commands act once every queued word has been taken
+      if (!(item.command inside {"W", "C", "E", "G"})) feed_drain();
       case (item.command)
         "W": begin
-          gap = pressure ? ($urandom_range(0, 9) < 3 ? $urandom_range(1, 4) : 0) : 0;
-          repeat (gap) @(posedge clk);
-          in_valid <= 1;
-          in_data <= item.first[35:0];
-          do @(posedge clk); while (!in_ready);
-          in_valid <= 0;
-          accepted++;
-          if (ignoring && accepted == reset_after) begin
+          feed_word(item.first[35:0],
+                    pressure ? ($urandom_range(0, 9) < 3 ? $urandom_range(1, 4) : 0) : 0, 0);
+          pushed++;
+          if (ignoring && pushed == reset_after) begin
             while (lines[index + 1].command != "R") index++;
           end
         end
@@ -197,24 +254,20 @@ module match_lane
         "P": pressure = (item.first != 0);
         "Z": begin
           ignoring = 1;
-          accepted = 0;
+          pushed = 0;
           reset_after = $urandom_range(3, 60);
         end
         "R": begin
           // reset in mid-traffic, then offer the next word in the first cycle after it
-          repeat ($urandom_range(0, 30)) @(posedge clk);
-          reset <= 1;
-          repeat (item.first[7:0] + 1) @(posedge clk);
-          position = reset_expect_index[resets];
-          resets++;
-          ignoring = 0;
-          reset_count++;
-          in_valid <= 1;
-          in_data <= lines[index + 1].first[35:0];
-          reset <= 0;
-          index++;
-          do @(posedge clk); while (!in_ready);
-          in_valid <= 0;
+          if (index + 1 >= lines.size() || lines[index + 1].command != "W") begin
+            fail("no word after a reset in the vectors");
+          end else begin
+            repeat ($urandom_range(0, 30)) @(posedge clk);
+            reset <= 1;
+            repeat (item.first[7:0] + 1) @(posedge clk);
+            index++;
+            feed_word(lines[index].first[35:0], 0, 1);
+          end
         end
         "Q": begin
           while (position < expected.size() && !done) @(posedge clk);
@@ -247,12 +300,17 @@ module match_lane
   end
 
   // CHECKER
+  // The matcher clears its output at the first edge in reset, so an entry can still stand in
+  // the first reset cycle. The output FIFO closes its port in reset and refuses it.
+  int reset_age = 0;
+
   always @(posedge clk) begin
+    reset_age <= reset ? reset_age + 1 : 0;
     if (reset) begin
       if (in_ready) fail("in_ready high in reset");
-      if (out_valid) fail("out_valid high in reset");
+      if (out_valid && reset_age > 0) fail("out_valid high after the first cycle in reset");
     end
-    out_ready <= pressure ? ($urandom_range(0, 9) < 7) : 1'b1;
+    out_ready <= reset ? 1'b0 : pressure ? ($urandom_range(0, 9) < 7) : 1'b1;
     if (!reset && out_valid && out_ready) begin
       if (ignoring) begin
         // entries of frames in flight at the reset are not compared

@@ -108,25 +108,34 @@ module tb_output_framer;
   end
 
   // SCENARIOS
+  // The vectors are kept in flat queues tagged with scenario and sector. Verilator 5.046
+  // turns a push_back into a bound-checked element of an unpacked array of queues into a
+  // push into one shared temporary, so every sector would start with the others' entries.
   typedef struct {
-    logic [35:0] entries [SECTORS][$];
-    logic [31:0] words [$];
-  } scenario_t;
+    int          scenario;
+    int          sector;
+    logic [35:0] value;
+  } vector_entry_t;
 
-  scenario_t scenarios [$];
+  vector_entry_t vector_entries [$];
+  logic [31:0]   vector_words [$];
+  int            vector_scenario [$];  // scenario of each expected word
+  int            scenario_count = 0;
 
   initial begin
-    int         handle, count, number, sector;
-    string      command;
-    logic [35:0] value;
-    scenario_t  current;
-    string      path;
+    int            handle, count, sector;
+    string         command;
+    logic [35:0]   value;
+    vector_entry_t entry;
+    string         path;
+    bit            complete;
+    complete = 0;
     if (!$value$plusargs("vectors=%s", path)) path = "vectors.txt";
     handle = $fopen(path, "r");
     if (handle == 0) begin
       fail($sformatf("vector file %s missing", path));
     end else begin
-      while (!$feof(handle)) begin
+      while (!$feof(handle) && !complete) begin
         count = $fscanf(handle, "%s %d %h\n", command, sector, value);
         if (count != 3) begin
           fail("unparsed vector line");
@@ -134,22 +143,36 @@ module tb_output_framer;
         end
         case (command)
           "N": begin
-            if (sector != 0) scenarios.push_back(current);
-            for (int s = 0; s < SECTORS; s++) current.entries[s].delete();
-            current.words.delete();
+            if (sector != scenario_count) fail("scenarios out of order in the vectors");
+            scenario_count = sector + 1;
           end
-          "I": current.entries[sector].push_back(value);
-          "X": current.words.push_back(value[31:0]);
-          "Q": scenarios.push_back(current);
+          "I": begin
+            if (scenario_count == 0 || sector < 0 || sector >= SECTORS) begin
+              fail("entry outside a scenario");
+            end else begin
+              entry.scenario = scenario_count - 1;
+              entry.sector = sector;
+              entry.value = value;
+              vector_entries.push_back(entry);
+            end
+          end
+          "X": begin
+            vector_words.push_back(value[31:0]);
+            vector_scenario.push_back(scenario_count - 1);
+          end
+          "Q": complete = 1;
           default: fail("unknown vector line");
         endcase
       end
       $fclose(handle);
+      if (!complete) fail("vector file not complete");
     end
   end
 
   // SOURCES
-  logic [35:0] source [SECTORS][$];
+  localparam int SOURCE_DEPTH = 8192;
+  logic [35:0] source [SECTORS][SOURCE_DEPTH];
+  int          source_size [SECTORS];
   int          source_next [SECTORS];
   bit          pressure = 1;
   bit          source_run = 0;
@@ -162,11 +185,11 @@ module tb_output_framer;
   // first frame all of whose entries follow the position, after the next status entry
   function automatic logic [31:0] frame_after(input int sector, input int position);
     int index = position;
-    while (index < source[sector].size() && source[sector][index][35:34] != ENTRY_STATUS)
+    while (index < source_size[sector] && source[sector][index][35:34] != ENTRY_STATUS)
       index++;
     index++;
-    while (index < source[sector].size() && source[sector][index][35:34] != ENTRY_END) index++;
-    return index < source[sector].size() ? source[sector][index][31:0] : 32'hFFFF_FFFF;
+    while (index < source_size[sector] && source[sector][index][35:34] != ENTRY_END) index++;
+    return index < source_size[sector] ? source[sector][index][31:0] : 32'hFFFF_FFFF;
   endfunction
 
   always @(posedge clk) begin
@@ -186,7 +209,7 @@ module tb_output_framer;
       reset_request = 0;
       for (int s = 0; s < SECTORS; s++) begin
         source_next[s] += $urandom_range(0, 12);
-        if (source_next[s] > source[s].size()) source_next[s] = source[s].size();
+        if (source_next[s] > source_size[s]) source_next[s] = source_size[s];
         clean_frame[s] = frame_after(s, source_next[s]);
         closed[s] = flush_delay;
       end
@@ -203,7 +226,7 @@ module tb_output_framer;
         if (closed[s] == 0) in_flushed[s] <= 1;
         closed[s]--;
       end
-      offer = source_run && source_next[s] < source[s].size() &&
+      offer = source_run && source_next[s] < source_size[s] &&
               (!pressure || $urandom_range(0, 9) < 7);
       // the FIFO port is closed until its flushed pulse, but a valid offer is kept up in
       // reset to check that it is refused
@@ -221,10 +244,11 @@ module tb_output_framer;
   bit      aligned = 0;
   bit      disparity_known [LANES];
   bit      disparity [LANES];
-  int      tolerance = 0;         // cycles in which line errors are expected
+  bit      restarted = 0;         // no character seen since the board reset
   longint  last_alignment = -1;
   int      alignment_periods = 0;
-  bit [3:0] clock_pattern = 'x;
+  bit [3:0] clock_pattern;
+  bit      clock_known = 0;
 
   // words with the cycle at which their period started
   logic [31:0] received [$];
@@ -234,23 +258,28 @@ module tb_output_framer;
   longint      period_cycle [$];
 
 
-  task automatic line_error(input string message);
-    if (tolerance > 0) return;
-    fail(message);
-  endtask
-
   always @(posedge clk) begin
-    if (tolerance > 0) tolerance--;
-    if (!rst && !board_rst) begin
-      if (fwd_clk_bits != 4'b0101 && fwd_clk_bits != 4'b1010)
-        line_error($sformatf("forwarded clock bits %b", fwd_clk_bits));
-      else if (clock_pattern !== 'x && fwd_clk_bits != clock_pattern)
-        line_error("forwarded clock changed phase");
-      clock_pattern = fwd_clk_bits;
-    end
-    for (int lane = 0; lane < LANES; lane++) lane_shift[lane][fill +: 4] = lane_bits[lane];
-    fill += 4;
     stream_bit += 4;
+
+    // The lanes stand still in the board reset and restart from negative running disparity,
+    // so the receiver drops its alignment and looks for the first comma after the release.
+    if (board_rst) begin
+      aligned = 0;
+      restarted = 1;
+      fill = 0;
+      head_bit = stream_bit;
+      clock_known = 0;
+      last_alignment = -1;
+    end else begin
+      if (fwd_clk_bits != 4'b0101 && fwd_clk_bits != 4'b1010)
+        fail($sformatf("forwarded clock bits %b", fwd_clk_bits));
+      else if (clock_known && fwd_clk_bits != clock_pattern)
+        fail("forwarded clock changed phase");
+      clock_pattern = fwd_clk_bits;
+      clock_known = 1;
+      for (int lane = 0; lane < LANES; lane++) lane_shift[lane][fill +: 4] = lane_bits[lane];
+      fill += 4;
+    end
 
     if (!aligned) begin
       // comma search on lane 0
@@ -262,7 +291,14 @@ module tb_output_framer;
           fill -= position;
           head_bit += position;
           aligned = 1;
-          for (int lane = 0; lane < LANES; lane++) disparity_known[lane] = 0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            disparity_known[lane] = restarted;
+            disparity[lane] = 0;
+          end
+          restarted = 0;
+          // bit a of a character is sent while the forwarded clock is high
+          if (clock_known && !clock_pattern[head_bit % 4])
+            fail("character boundary at a falling edge of the forwarded clock");
           break;
         end
       end
@@ -284,10 +320,10 @@ module tb_output_framer;
         symbol = lane_shift[lane][9:0];
         lane_shift[lane] >>= 10;
         if (!code_valid[0][symbol] && !code_valid[1][symbol]) begin
-          line_error($sformatf("lane %0d: invalid symbol %b", lane, symbol));
+          fail($sformatf("lane %0d: invalid symbol %b", lane, symbol));
           broken = 1;
         end else if (disparity_known[lane] && !code_valid[disparity[lane]][symbol]) begin
-          line_error($sformatf("lane %0d: running disparity error", lane));
+          fail($sformatf("lane %0d: running disparity error", lane));
           broken = 1;
         end
         disparity[lane] = (ones(symbol, 10) == 6) ? 1'b1 :
@@ -316,12 +352,12 @@ module tb_output_framer;
     period_count++;
     if (align_count == LANES) begin
       if (last_alignment >= 0 && period_count - last_alignment != 256)
-        line_error($sformatf("alignment periods %0d apart", period_count - last_alignment));
+        fail($sformatf("alignment periods %0d apart", period_count - last_alignment));
       last_alignment = period_count;
       alignment_periods++;
       return;
     end
-    if (align_count != 0) line_error("K28.3 on some lanes only");
+    if (align_count != 0) fail("K28.3 on some lanes only");
     for (int slot = 0; slot < 3; slot++) begin
       int idles = 0;
       int data = 0;
@@ -332,13 +368,13 @@ module tb_output_framer;
       if (idles == 4) begin
         empty_seen = 1;
       end else if (data == 4) begin
-        if (empty_seen) line_error("word in a slot above an empty slot");
+        if (empty_seen) fail("word in a slot above an empty slot");
         received.push_back({character[4 * slot][7:0], character[4 * slot + 1][7:0],
                             character[4 * slot + 2][7:0], character[4 * slot + 3][7:0]});
         received_cycle.push_back(start);
         words++;
       end else begin
-        line_error($sformatf("slot %0d mixes characters", slot));
+        fail($sformatf("slot %0d mixes characters", slot));
       end
     end
     period_words.push_back(words);
@@ -357,6 +393,7 @@ module tb_output_framer;
   group_t  groups [$];
   int      group_index = 0;
   logic [31:0] partial [$];
+  bit      group_broken = 0;
   bit      reset_seen = 0;
   int      gaps_taken = 0;
   int      words_checked = 0;
@@ -381,6 +418,7 @@ module tb_output_framer;
     end
     group_index = 0;
     partial.delete();
+    group_broken = 0;
   endtask
 
   function automatic bit prefix_of(input logic [31:0] first [$], input logic [31:0] second [$]);
@@ -399,16 +437,18 @@ module tb_output_framer;
     end
     group = groups[group_index];
     partial.push_back(word);
+    // after a wrong word the rest of the sector frame is skipped up to its end-of-frame word
     if (word[31:30] != WORD_EOF) begin
-      if (!prefix_of(partial, group.words)) begin
+      if (!group_broken && !prefix_of(partial, group.words)) begin
         fail($sformatf("sector %0d frame %04h: word %08h, expected %08h", group.sector,
                        group.frame, word, group.words[partial.size() - 1]));
-        partial.delete();
-        group_index++;
+        group_broken = 1;
       end
       return;
     end
-    if (partial == group.words) begin
+    if (group_broken) begin
+      group_broken = 0;
+    end else if (partial == group.words) begin
       passed++;
     end else if (reset_seen && group.frame < clean_low(group) &&
                  word == gap_word(group.sector, group.frame)) begin
@@ -447,15 +487,19 @@ module tb_output_framer;
   int     worst_resume_periods = 0;
   bit     resume_pending = 0;
   int     resume_periods = 0;
+  int     resume_judged = 0;       // hold falls with words still to come
 
   always @(posedge clk) begin
     if (hold_pin && !hold_sampled) begin
       hold_rise = cycle;
       hold_late_periods = 0;
     end
+    // The resume time is judged only while words are still to come. After the last word
+    // has left, nothing can resume.
     if (!hold_pin && hold_sampled) begin
       hold_fall = cycle;
-      resume_pending = 1;
+      resume_pending = group_index < groups.size();
+      resume_judged += resume_pending;
       resume_periods = 0;
     end
     hold_sampled = hold_pin;
@@ -486,11 +530,22 @@ module tb_output_framer;
   endtask
 
   task automatic domain_reset(input int length);
-    tolerance = 1000;
     reset_seen = 1;
     reset_request = length;
     repeat (length + 2) @(posedge clk);
+    for (int s = 0; s < SECTORS; s++)
+      if (clean_frame[s] == 32'hFFFF_FFFF)
+        fail($sformatf("sector %0d: reset after its last frame", s));
   endtask
+
+  // entries offered so far, in percent, of the sector that is furthest behind
+  function automatic int source_progress();
+    int lowest = 100;
+    for (int s = 0; s < SECTORS; s++)
+      if (source_size[s] > 0 && 100 * source_next[s] / source_size[s] < lowest)
+        lowest = 100 * source_next[s] / source_size[s];
+    return lowest;
+  endfunction
 
   task automatic wait_words(input int total, input string name);
     longint start = cycle;
@@ -501,25 +556,40 @@ module tb_output_framer;
   endtask
 
   initial begin
-    int first_period, short_periods, backlog_words;
-    string names [5] = '{"order", "wrap", "throughput", "hold", "reset"};
+    int          first_period, short_periods, backlog_words;
+    int          resets_done = 0;
+    logic [31:0] words [$];
+    string       names [5] = '{"order", "wrap", "throughput", "hold", "reset"};
     #1;
-    if (scenarios.size() != 5) begin
-      fail($sformatf("%0d scenarios in the vectors, 5 expected", scenarios.size()));
+    if (scenario_count != 5) begin
+      fail($sformatf("%0d scenarios in the vectors, 5 expected", scenario_count));
     end else begin
-      if ($test$plusargs("inject_error")) scenarios[0].words[20] ^= 32'h0000_0100;
+      if ($test$plusargs("inject_error")) vector_words[20] ^= 32'h0000_0100;
       for (int number = 0; number < 5; number++) begin
         board_reset();
         $display("scenario %s from cycle %0d", names[number], cycle);
         reset_seen = 0;
         for (int s = 0; s < SECTORS; s++) begin
-          source[s] = scenarios[number].entries[s];
+          source_size[s] = 0;
           source_next[s] = 0;
           closed[s] = -1;
           clean_frame[s] = 0;
         end
-        load_groups(scenarios[number].words);
-        tolerance = 200;
+        foreach (vector_entries[index])
+          if (vector_entries[index].scenario == number) begin
+            int s;
+            s = vector_entries[index].sector;
+            if (source_size[s] < SOURCE_DEPTH) begin
+              source[s][source_size[s]] = vector_entries[index].value;
+              source_size[s]++;
+            end else begin
+              fail($sformatf("sector %0d stream longer than %0d entries", s, SOURCE_DEPTH));
+            end
+          end
+        words.delete();
+        foreach (vector_words[index])
+          if (vector_scenario[index] == number) words.push_back(vector_words[index]);
+        load_groups(words);
         last_alignment = -1;
         pressure = (number != 2);
         first_period = period_words.size();
@@ -541,13 +611,17 @@ module tb_output_framer;
               end
             end
           join
+          // Every reset comes while each sector still has whole frames to send, because only a
+          // later frame can close the frames lost in the reset.
           4: fork
             wait_words(0, names[number]);
             begin
               for (int pulse = 0; pulse < 4; pulse++) begin
-                repeat ($urandom_range(500, 2500)) @(posedge clk);
+                while (source_progress() < 20 * (pulse + 1)) @(posedge clk);
+                repeat ($urandom_range(0, 200)) @(posedge clk);
                 flush_delay = (pulse % 2) ? $urandom_range(1, 6) : 0;
                 domain_reset($urandom_range(1, 20));
+                resets_done++;
               end
             end
           join
@@ -568,16 +642,23 @@ module tb_output_framer;
             if (period_words[index] < 3) short_periods++;
             backlog_words += period_words[index];
           end
-          $display("measure throughput: %0d words, %0d periods with fewer than three words",
-                   backlog_words, short_periods);
+          $display("measure throughput: %0d of %0d words, %0d periods short of three words",
+                   backlog_words, words.size(), short_periods);
           check(short_periods <= 2, $sformatf("%0d periods short of three words under backlog",
                                               short_periods));
+          check(backlog_words + 2 >= words.size(),
+                $sformatf("backlog measured over %0d of %0d words", backlog_words, words.size()));
         end
-        if (number == 4)
-          $display("measure reset: %0d sector frames replaced by gap words", gaps_taken);
+        if (number == 4) begin
+          $display("measure reset: %0d resets, %0d sector frames replaced by gap words",
+                   resets_done, gaps_taken);
+          check(resets_done == 4, $sformatf("%0d of 4 resets made", resets_done));
+        end
       end
       $display("measure hold: at most %0d periods with words after hold, resume after %0d periods",
                worst_hold_periods, worst_resume_periods);
+      $display("measure hold: %0d falls with words waiting", resume_judged);
+      check(resume_judged >= 3, $sformatf("only %0d hold falls with words waiting", resume_judged));
       check(worst_hold_periods <= 8, $sformatf("%0d periods with words after hold rose",
                                                worst_hold_periods));
       check(worst_resume_periods <= 8, $sformatf("words resumed %0d periods after hold fell",
