@@ -241,14 +241,22 @@ the cycle it arrived. A header is *recent* for 200 cycles.
    phase is set so that the header that completed the count arrived at cycle
    100 of slot ``H``.
 2. If the timer has stayed unlocked for 1,000 frame periods (2 ms), it loads
-   from the largest group of at least two agreeing recent headers. A tie
-   between groups does not load. This covers a pulled cable at power-up.
+   from the largest group of at least two recent headers. The group of number
+   ``Y`` holds the recent headers numbered ``Y`` or ``Y + 1``, so a group does
+   not split while its members move on to the next number one by one. If two
+   groups of different ``Y`` share the largest size, the timer does not load.
+   The slot becomes ``Y``, with the youngest header numbered ``Y`` at cycle 100.
+   This covers a pulled cable at power-up.
 3. While locked, the timer checks the same rule in every slot. When at least
    13 recent headers agree on a number different from the timer's in three
    consecutive slots, the timer reloads from them.
 
 A single early link can therefore never set the number for the other 23
-(second review, case 1). The upper 16 bits of the loaded number are chosen so
+(second review, case 1). A load takes effect at most about 30 cycles after the
+completing header, with the phase still exact. Headers are refused from one
+cycle before a load, and the load voids the open slots and the frames in
+flight. Those slots get no sector frame, and the framer reports their numbers
+as skipped. The upper 16 bits of the loaded number are chosen so
 that the number is the smallest value not below the last slot number the timer
 held before its reset, which is kept in a register that only the board reset
 clears.
@@ -271,7 +279,8 @@ For every slot, each hybrid is *present* or *missing*.
 - Lost sync: a header arrived in the slot with a different number. Its data
   are discarded.
 - Lost lock: no header arrived in the slot, the frame did not end before the
-  slot closed, or the link was not aligned. Late data are discarded.
+  slot closed, or the link was not aligned. Late data are discarded. An end of
+  frame in the very cycle of the close is already late.
 
 Frame flags are taken over all 24 hybrids and latched per slot, so all six
 end-of-frame words of one frame agree on them:

@@ -33,8 +33,8 @@ module tb_clusterer;
   logic        slot_active = 1'b1;
   logic [3:0]  slot_number = 4'd0;
   logic        restart = 1'b0;
-  logic        cut = 1'b0;
-  logic [3:0]  cut_frame = '0;
+  logic        cut_warning = 1'b0;        // the cut is in the next cycle
+  logic [3:0]  cut_warning_frame = '0;
   logic        epoch = 1'b0;
   logic        use_new = 1'b0;
   logic [4:0]  cluster_max_old = 5'd16;
@@ -184,11 +184,12 @@ module tb_clusterer;
 
   // SLOTS
   // The slot number advances every 200 cycles as the frame timer's does, and the
-  // previous slot is cut at cycle 100 + SKEW with the default SKEW of 60.
+  // previous slot is cut at cycle 100 + SKEW with the default SKEW of 60, announced one
+  // cycle ahead as the frame timer does.
   int slot_cycle = 0;
 
   always @(negedge clk) begin
-    cut = 1'b0;
+    cut_warning = 1'b0;
     if (rst) begin
       slot_cycle = 0;
     end else if (slot_cycle == FRAME_CYCLES - 1) begin
@@ -196,9 +197,9 @@ module tb_clusterer;
       slot_number = slot_number + 1'b1;
     end else begin
       slot_cycle++;
-      if (slot_cycle == 160) begin
-        cut = 1'b1;
-        cut_frame = slot_number - 1'b1;
+      if (slot_cycle == 159) begin
+        cut_warning = 1'b1;
+        cut_warning_frame = slot_number - 1'b1;
       end
     end
   end

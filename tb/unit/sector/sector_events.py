@@ -429,9 +429,11 @@ def case_reload():
     offsets = lambda period, hybrid: default_offset(hybrid)  # noqa: E731
     checks = [lock_check(load_cycle(9, offsets) + 50, True, base + 9),
               lock_check(load_cycle(16, offsets) + 50, True, base + jump + 16)]
+    # The reload voids the slot whose close is still pending (base + 13), which the framer
+    # then reports as skipped.
     return directed("reload after three disagreeing slots", 20, numbers,
-                    Outcomes(frame, outcome), offsets, optional=(base + 14, base + jump + 14),
-                    checks=checks)
+                    Outcomes(frame, outcome), offsets,
+                    optional=(base + 13, base + 14, base + jump + 14), checks=checks)
 
 
 def case_frame_space():
