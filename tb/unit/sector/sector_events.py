@@ -415,9 +415,9 @@ def case_reload():
         return base + period
 
     def frame(period):
-        if period in (12, 13):
+        if period == 12:
             return base + period
-        if period == 14:
+        if period in (13, 14):
             return None
         if period >= 15:
             return base + jump + period
