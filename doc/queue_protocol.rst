@@ -20,18 +20,18 @@ The manager keeps one set of registers per sector and one scheduler.
    * - Register
      - Width
      - Content
-   * - ``state``
-     - 3
-     - input state, see Frame input
-   * - ``resume_decide``
-     - 1
-     - return to ``DECIDE`` rather than ``IDLE`` after a run record
-   * - ``header``, ``size``
-     - 36, 8
-     - header word of the frame being read, its length in words
-   * - ``left``
-     - 7
-     - data words still to come in the frame being read
+   * - ``state``, ``resume``
+     - 11, 11
+     - input state, one-hot (see Frame input), and the state that follows a
+       run record (``IDLE``, ``DECIDE`` or ``SPAN``)
+   * - ``header``
+     - 32
+     - frame number bits 31:24 and record counts of the frame being read,
+       then the full frame number of a dropped frame
+   * - ``left``, ``last``, ``fits``
+     - 7, 1, 1
+     - data words still to come in the frame being read, ``left = 0``, and
+       the admission compare taken in ``DECIDE``
    * - ``tail``
      - 20
      - SRAM address of the next word to write
@@ -41,22 +41,32 @@ The manager keeps one set of registers per sector and one scheduler.
    * - ``head``
      - 20
      - SRAM address of the next word to read
-   * - ``used``, ``free``
-     - 19, 19
-     - words from ``head`` to ``tail`` committed or not, and
-       ``QUEUE_WORDS - used``
-   * - ``ready``, ``has_ready``
-     - 19, 1
-     - committed words not yet read, and ``ready > 0``
-   * - ``run_open``, ``run_first``, ``run_next``, ``run_count``, ``run_flags``, ``run_missing``
-     - 1, 32, 32, 24, 5, 4
-     - open overflow run, ``run_next = run_first + run_count``
-   * - ``record_first``, ``record_count``, ``record_flags``, ``record_missing``
-     - 32, 24, 5, 4
-     - closed run waiting to be written
+   * - ``free``
+     - 19
+     - ``QUEUE_WORDS`` less the words from ``head`` to ``tail``
+   * - ``ready``, ``ready_one``, ``ready_two``
+     - 19, 1, 1
+     - committed words not yet read, ``ready >= 1`` and ``ready >= 2``
+   * - ``room_record``, ``room_split``
+     - 1, 1
+     - ``free >= 4`` and ``free >= 2``
+   * - ``run_open``, ``run_first``, ``run_count``, ``run_flags``, ``run_missing``
+     - 1, 32, 24, 5, 4
+     - open overflow run
+   * - ``drop_flags``, ``drop_missing``, ``span``, ``span_fits``, ``grow``
+     - 5, 4, 24, 1, 1
+     - trailer of a dropped frame, its frame number less ``run_first``,
+       whether that difference is below 2^24 - 1, and whether a merge sets
+       the count
    * - ``inflight``
      - 4
      - reads issued whose data have not reached the read FIFO
+   * - ``read_one``, ``read_two``, ``more``
+     - 1, 1, 1
+     - request terms registered a cycle ahead, see Grant stage
+
+The count flags are kept exact by judging the counts before each change, so
+no request or handshake waits for a compare of a wide count.
 
 .. list-table:: Scheduler registers
    :header-rows: 1
@@ -65,12 +75,20 @@ The manager keeps one set of registers per sector and one scheduler.
      - Content
    * - ``write_dir``
      - direction of the current batch
-   * - ``batch``
-     - accesses in the current batch, saturating at 8
+   * - ``batch``, ``batch_full``
+     - accesses in the current batch, saturating at 8, and ``batch = 8``
    * - ``next_write``, ``next_read``
      - round-robin pointers over the three sectors
-   * - ``read_quiet``
-     - cycles since the last read issue, saturating at 3
+   * - ``read_quiet``, ``quiet``
+     - cycles since the last read choice, saturating at 3, and
+       ``read_quiet = 3``
+   * - ``stop_writes``
+     - ``batch_full`` and no frame FIFO held ``URGENT_LEVEL`` words or more
+       in the previous cycle
+   * - ``write_waiting``, ``read_waiting``
+     - a write request and a read request in the previous cycle
+   * - ``grant_write``, ``grant_read``
+     - sector chosen in the previous cycle, one-hot, executed in this one
 
 The free space of a queue is ``free``. The addresses wrap from
 ``QUEUE_WORDS (q + 1) - 1`` to ``QUEUE_WORDS q``. Only words between
@@ -95,61 +113,71 @@ joins an overflow run.
    * - State
      - Action
    * - ``IDLE``
-     - With a run open and free space of at least 4, close the run and go to
-       ``RUN_START``, returning to ``IDLE``. Otherwise read a word: a header is
-       stored in ``header`` and leads to ``DECIDE``, any other word is
-       discarded.
+     - With a run open and free space of at least 4, go to ``RUN_START``,
+       returning to ``IDLE``. Otherwise read a word: a header leads to
+       ``DECIDE``, any other word is discarded.
    * - ``DECIDE``
-     - With a run open, close it if the free space is at least 4 and return
-       here afterwards, otherwise go to ``DROP``. With no run open, go to
-       ``HEADER`` if the free space is at least ``size + 2``, otherwise to
-       ``DROP``.
+     - With a run open, write it if the free space is at least 4 and return
+       here afterwards, otherwise go to ``DROP``. With no run open, compare
+       the free space with ``size + 2`` and go to ``ADMIT``.
+   * - ``ADMIT``
+     - Go to ``HEADER`` if the frame fitted in ``DECIDE``, otherwise to
+       ``DROP``. The free space can only have grown since.
    * - ``HEADER``
      - Write the header when granted, then ``STORE``.
    * - ``STORE``
      - Each write grant reads one word and writes it. The trailer commits
        the frame and leads to ``IDLE``.
    * - ``DROP``
-     - Read and discard words. The trailer updates the run (see Overflow
-       runs) and leads to ``IDLE`` or ``RUN_START``.
+     - Read and discard words. The trailer's frame number, flags and mask
+       are kept and lead to ``SPAN``.
+   * - ``SPAN``
+     - With no run open, open one with the dropped frame and go to
+       ``IDLE``. Otherwise take the distance from ``run_first`` and go to
+       ``COUNT``.
+   * - ``COUNT``
+     - Split the run, or go to ``MERGE`` (see Overflow runs). A split writes
+       the open run and returns to ``SPAN``, which then opens the new run.
+   * - ``MERGE``
+     - Extend or merge the run, then ``IDLE``.
    * - ``RUN_START``, ``RUN_END``
-     - Write the run start and run end of the closed run when granted. The
-       run end commits both words, then the state returns to ``IDLE`` or
-       ``DECIDE``.
+     - Write the run start and run end of the open run when granted. The
+       run end commits both words and closes the run, then the state
+       returns to ``resume``.
 
 The pointers move with every write grant. In ``STORE`` a grant reads one word
 and checks it against the header, and a word out of place turns the grant
 into an idle cycle. A header
 in place of a data word or trailer means the frame was cut by a flush of the
 frame FIFO. The partial frame is dropped by setting ``tail`` back to
-``commit_tail`` and ``used`` back to ``ready``, and the new header goes to
-``DECIDE``. Any other word out of place (a trailer before the last data word,
-a data word in place of the trailer, a run word) drops the partial frame in
-the same way, and the manager returns to ``IDLE``, which discards up to the
-next header. These words never appear in normal operation.
+``commit_tail`` and ``free`` back to ``QUEUE_WORDS - ready``, and the new
+header goes to ``DECIDE``. Any other word out of place (a trailer before the
+last data word, a data word in place of the trailer, a run word) drops the
+partial frame in the same way, and the manager returns to ``IDLE``, which
+discards up to the next header. These words never appear in normal
+operation. A grant whose word has meanwhile been flushed also executes as an
+idle cycle.
 
 Overflow runs
 ~~~~~~~~~~~~~
 
-At the trailer of a discarded frame ``n`` with flags ``f`` and mask ``m``,
-the run registers are updated with the overflow flag added to ``f``:
+In ``COUNT`` the dropped frame ``n`` with flags ``f`` (the overflow flag
+added) and mask ``m`` is judged against the open run. The distance
+``d = n - run_first`` is taken modulo 2^32, so the rules hold across the
+wrap of the frame number.
 
 .. list-table::
    :header-rows: 1
 
    * - Condition
      - Action
-   * - no run open
-     - open a run: first ``n``, count 1, flags ``f``, mask ``m``
-   * - ``n = run_next``, same flags and mask, count below 2^24 - 1
+   * - ``d = run_count``, same flags and mask, count below 2^24 - 1
      - extend: count plus one
    * - otherwise, free space at least 2
-     - split: move the run to the record registers for writing, open a new
-       run with ``n``
+     - split: write the open run, then open a new run with ``n``
    * - otherwise
-     - merge: flags and mask are ORed into the open run and, when ``n`` is
-       not below ``run_next`` and ``n - run_first + 1`` fits 24 bits, the
-       count becomes ``n - run_first + 1``
+     - merge: flags and mask are ORed into the open run and, when
+       ``run_count <= d < 2^24 - 1``, the count becomes ``d + 1``
 
 The open run stays in registers while frames keep being discarded, and is
 written when the queue has room for the record plus the reserve (free space
@@ -175,13 +203,14 @@ Queue output
 ~~~~~~~~~~~~
 
 Reads follow ``head`` through committed words only, regardless of frame
-boundaries. Read data cannot be held back, so a read is issued for sector
-``q`` only when ``inflight < out_space``, where ``out_space`` is the free
-space of the read FIFO seen from its write side. ``out_space`` must count a
-word written in cycle ``t`` as used from cycle ``t + 1`` on, may lag behind
-reads on the mclk side, and reads 0 while the FIFO is in reset. Read data
-are offered with ``out_valid`` for exactly one cycle. ``out_ready`` is low
-only while the read FIFO is in reset, and a word offered then is dropped.
+boundaries. Read data cannot be held back, so a read is only chosen for
+sector ``q`` while the read FIFO has room for it and every read in flight.
+``out_space`` is the free space of the read FIFO seen from its write side.
+It must count a word written in cycle ``t`` as used from cycle ``t + 1`` on,
+may lag behind reads on the mclk side, and reads 0 while the FIFO is in
+reset. Read data are offered with ``out_valid`` for exactly one cycle.
+``out_ready`` is low only while the read FIFO is in reset, and a word offered
+then is dropped.
 
 Hold back-pressure needs no extra rule. A held matcher stops reading, its
 read FIFO fills, ``out_space`` falls to zero, reads of that queue stop, the
@@ -196,31 +225,81 @@ into batches of one direction so that the bus turnaround costs little:
 
 - A write batch goes on while any sector has a write request. It ends when a
   read request is waiting and either no write request is left, or eight
-  writes have been issued and no frame FIFO holds ``URGENT_LEVEL`` words or
-  more (256 by default). The frame FIFOs therefore have priority when they
-  fill.
+  writes have been chosen and no frame FIFO held ``URGENT_LEVEL`` words or
+  more (256 by default) in the previous cycle. The frame FIFOs therefore
+  have priority when they fill.
 - A read batch goes on while any sector can read. It ends when a write
   request is waiting and either no read is possible or eight reads have
-  been issued.
-- The cycle in which the direction turns issues nothing. A write is issued
+  been chosen.
+- The cycle in which the direction turns chooses nothing. A write is chosen
   no earlier than four cycles after the last read.
 - Within a direction the sectors are served round robin, one word per grant.
 
-A write request is a sector in ``HEADER``, ``RUN_START`` or ``RUN_END``, or
-in ``STORE`` with a word in its frame FIFO. A read request is a sector with
-``ready > 0`` and ``inflight < out_space``.
+The rules that end a batch look at the requests of the previous cycle
+(registered in ``write_waiting`` and ``read_waiting``), while a choice needs
+a request in the current one. A batch can so end one cycle late, or turn
+towards requests that have just gone away, which costs a cycle and never
+breaks a pin rule.
 
 With both directions busy a cycle of 20 carries 8 writes, one turning cycle,
 8 reads and three turning cycles, so 80 % of the edges carry an access. The
 requirement of 82 M accesses per second per device at full load needs 66 %
 of 125 MHz, within the 70 % budget.
 
+Grant stage
+~~~~~~~~~~~
+
+The choice is registered. In cycle ``t`` the requests and the direction
+rules above choose at most one sector, and in cycle ``t + 1`` the grant
+registers pop its frame FIFO word (``in_ready``), move its pointers and
+issue the SRAM access. Every request term is a register, an input bit or a
+one-bit decode, so the wide compares never meet the choice in one cycle.
+
+A sector whose grant executes in cycle ``t`` is still seen in its old state
+by the choice of cycle ``t``. It is chosen again only when a second access
+is certain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Sector not executing a grant
+     - Sector executing a grant of the same direction
+   * - write
+     - ``HEADER``, ``RUN_START`` or ``RUN_END``, or ``STORE`` with
+       ``in_valid``
+     - ``HEADER`` with ``in_valid``, ``RUN_START``, or ``STORE`` with an
+       in-place data word at the FIFO head and ``more``
+   * - read
+     - ``read_one``
+     - ``read_two``
+
+The registered terms are computed a cycle ahead from what can only grow
+meanwhile:
+
+- ``read_one`` and ``read_two`` are ``ready >= 1`` and
+  ``out_space > inflight + r``, and ``ready >= 2`` and
+  ``out_space > inflight + r + 1``, with ``ready`` as it will be and ``r``
+  the read executing in that cycle. A word pushed into the read FIFO lowers
+  ``out_space`` and ``inflight`` together, and the mclk side only raises
+  ``out_space``, so the credit is never larger than the room left a cycle
+  later.
+- ``more`` is ``in_level >= 2 + p``, with ``p`` the word popped in that
+  cycle. The frame FIFO only gains words until the next pop.
+
+A flush of a FIFO is the one case where a term is stale. A read chosen just
+before a read FIFO reset returns its word while ``out_ready`` is low, or
+into the empty FIFO after the flush, where the reader discards it. A write
+chosen just before a frame FIFO flush finds no word and executes as an idle
+cycle. Neither moves a pointer that it should not.
+
 SRAM command timing
 ~~~~~~~~~~~~~~~~~~~
 
-For an access issued in cycle ``t`` (stage 0) the manager's SRAM outputs and
-the pins follow this table. The phy adds one output register, so the pins
-show in cycle ``t + k + 1`` what the manager drives in cycle ``t + k``.
+For an access issued (its grant executed) in cycle ``t`` (stage 0) the
+manager's SRAM outputs and the pins follow this table. The phy adds one
+output stage, so the SRAM samples at the end of pin cycle ``t + k + 1`` what
+the manager drives in cycle ``t + k``.
 
 .. list-table::
    :header-rows: 1
@@ -242,16 +321,19 @@ show in cycle ``t + k + 1`` what the manager drives in cycle ``t + k``.
      - ``t + 4``, ``t + 5``
      - ``sram_oe_n`` low
      -
-   * - ``t + 6``
+   * - ``t + 7``
      -
-     - ``sram_dq_in`` holds the word (``READ_LATENCY`` = 6)
+     - ``sram_dq_in`` holds the word (``READ_LATENCY`` = 7)
      -
 
 The SRAM samples the address at the end of pin cycle ``t + 2`` and the write
 data at the end of ``t + 3``, and drives read data from the end of ``t + 4``
-until just after the end of ``t + 5``. The phy captures them on sclk_shift and
-passes them to sclk at the end of ``t + 5``. The scheduling rules give these
-pin guarantees, which the unit testbench checks in every case:
+until just after the end of ``t + 5``. With the FPGA and board delays of the
+interface budget they reach the capture register early in cycle ``t + 6``,
+where sclk_shift samples them, and they pass to sclk at the end of
+``t + 6``. The
+scheduling rules give these pin guarantees, which the unit testbench checks
+in every case:
 
 - a write is issued at least 4 cycles after a read, so pin cycle ``t + 6`` of
   the read stays undriven before the write data;
@@ -263,15 +345,27 @@ pin guarantees, which the unit testbench checks in every case:
 SRAM phy
 ~~~~~~~~
 
-``sram_phy`` holds the output registers, which are meant to be packed into
-the I/O cells, and the read capture. It drives one output enable per DQ bit
-for the pads, which the top level instantiates. The capture register is
-clocked by sclk_shift, which lags sclk by about 5 ns (assumed, to be set by
-the clock plan). Read data are valid at the pins from 3.7 ns after an edge to
-1.6 ns after the next one, so the capture edge has about 1.3 ns of setup and
-4.6 ns of hold margin before the I/O cell's own figures, and the path from
-the capture register to the sclk register has 3 ns. The SRAM clock is
-forwarded by the top level in phase with sclk.
+``sram_phy`` holds the output stage and the read capture. The SRAM clock
+leaves through an ODDRX1F on sclk, so it rises at the pin with sclk plus the
+cell's clock-to-pad delay. An output launched on the same edge would change
+at the SRAM together with the edge that samples it and miss tH. Address,
+``ce_n``, ``adsc_n``, ``gw_n`` and DQ data therefore leave through ODDRX1F
+cells of their own, with the previous value on D0 and the new one on D1, so
+every such pin changes at the falling edge of sclk and is sampled half a
+period later. Clock and outputs share the cell type and its delay, so the
+margin does not depend on the routed clock-to-pad figure.
+
+``oe_n`` is asynchronous at the SRAM. It leaves through an ODDRX1F with the
+same value on both inputs, so it changes with the clock edge, and it is low
+in pin cycles ``t + 4`` and ``t + 5``. The DQ drivers are enabled from a
+register for the pin cycle of the write data and the one after it, because
+the data stay at the pins until half a period into that cycle.
+
+Read data are captured on sclk_shift and moved to sclk at the next sclk
+edge. sclk_shift trails sclk by a whole number of LRC VCO periods, so the
+capture edge falls inside cycle ``t + 6`` and the capture to sclk path is
+one period less the shift. The phase and its margins are in the interface
+note (section SRAM A and B).
 
 .. list-table:: ``sram_phy`` pin side
    :header-rows: 1
@@ -289,8 +383,10 @@ forwarded by the top level in phase with sclk.
      - in
      - 36
 
-Its other ports are the manager's SRAM ports of the same names, ``clk``
-(sclk), ``clk_shift`` and ``rst``.
+The ``pin_`` outputs other than ``pin_dq_oe`` come straight from ODDRX1F
+cells and must reach their pads without logic. Its other ports are the
+manager's SRAM ports of the same names, ``clk`` (sclk), ``clk_shift`` and
+``rst``.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -371,7 +467,7 @@ Ports
    * - ``occupancy``
      - out
      - 3 x 19
-     - ``used`` of each queue
+     - words from ``head`` to ``tail`` of each queue (``QUEUE_WORDS - free``)
    * - ``overflow_runs``
      - out
      - 3 x 16
@@ -395,12 +491,15 @@ the interesting events are reached.
   with one word in flight, a matcher that may hold at any time, and one
   reset of wclk, sclk or mclk at any point. A word that a receiver's state
   does not expect is an error, except the recovery words after a reset.
-- ``queue_pipeline`` is the manager cycle by cycle: two sectors, queues of 5
-  words, frame and read FIFOs of two words with a lagging ``out_space``,
-  batches of two, the turnaround rules, the six-stage read pipeline with the
-  SRAM array written and sampled on the edges of the table above, and one
-  wclk or mclk reset. Sector 0 sends frames 1 and 2 of varying shape and
-  flags, sector 1 one fixed frame.
+- ``queue_pipeline`` is the manager cycle by cycle: two sectors with every
+  input state of the RTL, the grant registers and the request terms
+  registered a cycle ahead (read credits, ``more``, the requests of the
+  previous cycle for the direction), queues of 5 words, frame and read
+  FIFOs of two words, batches of two, the turnaround rules, the seven-stage
+  read pipeline with the SRAM array written and sampled on the edges of the
+  table above, and one wclk or mclk reset. Sector 0 sends frames 1 and 2 of
+  varying shape, with the folded flag on frame 2 only, and sector 1 one
+  frame of a header and a trailer.
 
 Both check ownership (no write into a slot that is committed or under read,
 no read of an uncommitted slot, no push into a full FIFO), data (words read
@@ -409,13 +508,22 @@ in its run), order (frame numbers rise through frames and runs, gaps only
 for frames lost to a reset, judged against the frames each reset can
 actually lose) and deadlock (``queue_messages`` with a liveness property
 that a drained state is always reachable, ``queue_pipeline`` with stuttering
-detection and a bound of four cycles in which requests wait without a grant).
+detection and a bound of five cycles in which requests wait without a grant).
 
 The models leave out the sclk reset in the pipeline model (it clears every
 table at once), more than one reset per run, counts near 2^24, the frame
-number's upper byte, the urgent level other than a full frame FIFO, and the
-third sector, which only adds a round-robin position. Batches are two
-accesses instead of eight, which shortens the turns without changing a rule.
+number's upper byte, and the third sector, which only adds a round-robin
+position. Batches are two accesses instead of eight, which shortens the
+turns without changing a rule. To stay within five minutes the pipeline
+model of the grant stage also leaves out the urgent level (a write batch
+always ends after two writes when reads wait), data words in sector 1's
+frame, the flag on sector 0's first frame, and the lag of ``out_space``
+behind the matcher's reads. The write side sees every read at once, which
+is the tightest case for the read credit, while a lag only delays reads.
+The message model keeps the flags of every frame. With two frames in
+sector 0 the pipeline model never splits a run, so the split path through
+``COUNT`` and back to ``SPAN`` is checked only in the message model and the
+unit testbench.
 
 The models found two faults in the first version of the protocol, and each
 is now a test case:
@@ -428,6 +536,13 @@ is now a test case:
 - A cut frame waits for the next header, so the queue cannot drain to empty
   when no further frame comes. We accepted this because the merger always
   sends one, and the drained condition allows it.
+
+The pipeline model of the grant stage found that requests can wait five
+cycles without a grant, one more than before. A write request went away in
+a frame FIFO flush during the read-to-write wait, and the direction, judged
+from the previous cycle, turned back to the waiting read one cycle late. We
+accepted the extra cycle, and the case ``queue_flush_during_turn`` runs the
+same sequence in the unit testbench.
 
 While writing the models we also decided that the turning cycle provides
 the write-to-read gap (a separate counter is never needed), and that a

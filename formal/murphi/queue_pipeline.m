@@ -9,7 +9,7 @@ const
   DEPTH   : 2;  -- frame FIFO and read FIFO
   MAXDATA : 1;
   BATCH   : 2;
-  LATENCY : 6;  -- issue to read data at the manager
+  LATENCY : 7;  -- issue to read data at the manager
   RESETS  : 1;
 
 type
@@ -28,11 +28,11 @@ type
   Slot : 0..DEPTH-1;
 
   -- Entry 0 is the oldest. Pointer values are left out here, the flush
-  -- of both pointers is checked in the message model.
+  -- of both pointers is checked in the message model. The write side sees
+  -- every read at once, which is the tightest case for the read credit.
   Fifo : record
     entry    : array [Slot] of Word;
     count    : 0..DEPTH;
-    unseen   : 0..DEPTH;  -- reads not yet seen by the write side
     flushing : boolean;
   end;
 
@@ -40,7 +40,9 @@ type
   QCount  : 0..QWORDS;
   Address : 0..SECTORS*QWORDS-1;
   Stage   : 1..LATENCY;
-  InState : enum { IDLE, DECIDE, HEADER, STORE, DROP, RUN_START, RUN_END };
+  InState : enum { IDLE, DECIDE, ADMIT, HEADER, STORE, DROP, SPAN, COUNT, MERGE, RUN_START, RUN_END };
+  GrantKind : enum { NONE, WRITE, READ };
+  Credit  : 0..2;  -- saturating
   RdState : enum { R_IDLE, R_FRAME, R_RUN };
   Domain  : enum { WCLK, MCLK };
 
@@ -57,6 +59,9 @@ type
     state        : InState;
     resume       : InState;  -- after a run record
     header       : Word;
+    drop_lost    : boolean;  -- trailer of the dropped frame
+    fits         : boolean;  -- taken in DECIDE
+    grow         : boolean;  -- taken in COUNT
     left         : Count;
     tail         : QIndex;
     commit_tail  : QIndex;
@@ -67,9 +72,6 @@ type
     run_first    : FrameNum;
     run_count    : Count;
     run_lost     : boolean;
-    record_first : FrameNum;
-    record_count : Count;
-    record_lost  : boolean;
     inflight     : 0..LATENCY;
   end;
 
@@ -110,6 +112,12 @@ var
   rr_write    : Sector;
   rr_read     : Sector;
   read_quiet  : 0..3;
+  grant       : GrantKind;  -- chosen in the last cycle, executed in this one
+  grant_sector : Sector;
+  credit      : array [Sector] of Credit;  -- read FIFO space less reads, one cycle old
+  more        : array [Sector] of boolean;  -- a second word in the frame FIFO
+  write_waiting : boolean;  -- requests of the last cycle, for the direction
+  read_waiting  : boolean;
   pipe        : array [Stage] of Access;
   stalled     : 0..5;  -- cycles with requests but no grant
   sram        : array [Address] of Word;
@@ -150,7 +158,7 @@ end;
 function fifo_space(f : Fifo) : 0..DEPTH;
 begin
   if f.flushing then return 0; end;
-  return DEPTH - f.count - f.unseen;
+  return DEPTH - f.count;
 end;
 
 function fifo_valid(f : Fifo) : boolean;
@@ -160,7 +168,7 @@ end;
 
 procedure fifo_push(var f : Fifo; w : Word);
 begin
-  assert !f.flushing & f.count + f.unseen < DEPTH "push into a full or flushing FIFO";
+  assert !f.flushing & f.count < DEPTH "push into a full or flushing FIFO";
   f.entry[f.count] := w;
   f.count := f.count + 1;
 end;
@@ -177,7 +185,6 @@ end;
 procedure fifo_flush(var f : Fifo);
 begin
   f.count := 0;
-  f.unseen := 0;
   undefine f.entry;
   f.flushing := true;
 end;
@@ -185,7 +192,6 @@ end;
 procedure fifo_clear(var f : Fifo);
 begin
   f.count := 0;
-  f.unseen := 0;
   undefine f.entry;
   f.flushing := false;
 end;
@@ -206,13 +212,6 @@ end;
 
 procedure close_run(var t : Table; resume : InState);
 begin
-  t.record_first := t.run_first;
-  t.record_count := t.run_count;
-  t.record_lost := t.run_lost;
-  t.run_open := false;
-  undefine t.run_first;
-  undefine t.run_count;
-  undefine t.run_lost;
   t.state := RUN_START;
   t.resume := resume;
 end;
@@ -247,84 +246,112 @@ begin
   t.state := IDLE;
 end;
 
--- Frame dropped at its trailer: extend, split or merge the open run.
-procedure record_drop(q : Sector; var t : Table; frame : FrameNum; lost : boolean);
+-- Dropped frame after its trailer: split the open run, or extend or merge it
+-- in the next cycle.
+procedure count_drop(var t : Table);
+var frame : FrameNum;
 begin
-  end_frame(t);
-  if !t.run_open then
-    open_run(t, frame, lost);
-  elsif frame = t.run_first + t.run_count & lost = t.run_lost then
-    t.run_count := t.run_count + 1;
-  elsif free_words(t) >= RESERVE then
-    close_run(t, IDLE);
-    open_run(t, frame, lost);
+  frame := t.header.frame;
+  if !(frame = t.run_first + t.run_count & t.drop_lost = t.run_lost) & free_words(t) >= RESERVE then
+    close_run(t, SPAN);
   else
-    if frame >= t.run_first + t.run_count then t.run_count := frame - t.run_first + 1; end;
-    t.run_lost := t.run_lost | lost;
+    t.grow := frame >= t.run_first + t.run_count;
+    t.state := MERGE;
   end;
-  if frame > ghost[q].taken then ghost[q].taken := frame; end;
 end;
 
-function write_request(t : Table; f : Fifo) : boolean;
+procedure merge_drop(var t : Table);
 begin
+  if t.grow then t.run_count := t.header.frame - t.run_first + 1; end;
+  t.run_lost := t.run_lost | t.drop_lost;
+  undefine t.grow;
+  undefine t.drop_lost;
+  end_frame(t);
+end;
+
+-- A sector whose grant is executing asks again only when a second word or
+-- a second credit is certain.
+function write_request(q : Sector) : boolean;
+var t : Table; f : Fifo;
+begin
+  t := table[q];
+  f := frame_fifo[q];
+  if grant = WRITE & grant_sector = q then
+    return (t.state = HEADER & fifo_valid(f)) | t.state = RUN_START
+           | (t.state = STORE & fifo_valid(f) & f.entry[0].kind = DATA & t.left > 0 & more[q]);
+  end;
   return t.state = HEADER | t.state = RUN_START | t.state = RUN_END
          | (t.state = STORE & fifo_valid(f));
 end;
 
-function read_request(t : Table; f : Fifo) : boolean;
+function read_request(q : Sector) : boolean;
 begin
-  return t.ready > 0 & t.inflight < fifo_space(f);
+  if grant = READ & grant_sector = q then
+    return table[q].ready >= 2 & credit[q] >= 2;
+  end;
+  return table[q].ready >= 1 & credit[q] >= 1;
 end;
 
 -- ONE SCLK CYCLE
 
 procedure tick();
 var
-  any_write, any_read, urgent, turn, grant_write, grant_read, issued_access : boolean;
+  any_write, any_read, turn, choose_write, choose_read, issued_access, executing : boolean;
   chosen : Sector;
   access : Access;
   t : Table;
   w : Word;
+  space : array [Sector] of 0..DEPTH;
+  level : array [Sector] of 0..DEPTH;
+  popped : array [Sector] of boolean;
+  inflight_before : array [Sector] of 0..LATENCY;
 begin
-  -- REQUESTS
+  -- INPUTS AS SEEN IN THIS CYCLE
+  for q : Sector do
+    space[q] := fifo_space(read_fifo[q]);
+    level[q] := fifo_count(frame_fifo[q]);
+    if frame_fifo[q].flushing then level[q] := 0; end;
+    inflight_before[q] := table[q].inflight;
+    popped[q] := false;
+  end;
+
+  -- REQUESTS AND CHOICE
   any_write := false;
   any_read := false;
-  urgent := false;
   for q : Sector do
-    if write_request(table[q], frame_fifo[q]) then any_write := true; end;
-    if read_request(table[q], read_fifo[q]) then any_read := true; end;
-    if fifo_count(frame_fifo[q]) = DEPTH & !frame_fifo[q].flushing then urgent := true; end;
+    if write_request(q) then any_write := true; end;
+    if read_request(q) then any_read := true; end;
   end;
 
-  -- DIRECTION AND GRANT
+  -- The direction is judged from the requests of the last cycle. The cycle
+  -- that turns it chooses nothing, which gives the write-to-read gap.
+  -- Read-to-write needs two cycles more.
   if write_dir then
-    turn := any_read & (!any_write | (batch = BATCH & !urgent));
+    turn := read_waiting & (!write_waiting | batch = BATCH);
   else
-    turn := any_write & (!any_read | batch = BATCH);
+    turn := write_waiting & (!read_waiting | batch = BATCH);
   end;
-  -- The cycle that turns the direction issues nothing, which gives the
-  -- write-to-read gap. Read-to-write needs two cycles more.
-  grant_write := write_dir & !turn & any_write & read_quiet = 3;
-  grant_read := !write_dir & !turn & any_read;
+  choose_write := write_dir & !turn & any_write & read_quiet = 3;
+  choose_read := !write_dir & !turn & any_read;
 
   chosen := rr_write;
-  if grant_write then
+  if choose_write then
     for k : Sector do
-      if !write_request(table[chosen], frame_fifo[chosen]) then chosen := (chosen + 1) % SECTORS; end;
+      if !write_request(chosen) then chosen := (chosen + 1) % SECTORS; end;
     end;
-    assert write_request(table[chosen], frame_fifo[chosen]) "write arbiter";
-  elsif grant_read then
+    assert write_request(chosen) "write arbiter";
+  elsif choose_read then
     chosen := rr_read;
     for k : Sector do
-      if !read_request(table[chosen], read_fifo[chosen]) then chosen := (chosen + 1) % SECTORS; end;
+      if !read_request(chosen) then chosen := (chosen + 1) % SECTORS; end;
     end;
-    assert read_request(table[chosen], read_fifo[chosen]) "read arbiter";
+    assert read_request(chosen) "read arbiter";
   end;
 
   -- SRAM PINS
-  -- Stage k is cycle t + k of an access issued in cycle t. A write drives
-  -- DQ in stage 3 with gw_n low, a read has gw_n high in stage 2, and the
-  -- SRAM drives DQ in stages 4 and 5 with stage 6 left idle.
+  -- Stage k is cycle t + k of an access issued (executed) in cycle t. A
+  -- write drives DQ in stage 3 with gw_n low, a read has gw_n high in stage
+  -- 2, and the SRAM drives DQ in stages 4 and 5 with stage 6 left idle.
   if pipe[3].valid & pipe[3].write then
     for k : 4..6 do
       if pipe[k].valid & !pipe[k].write then error "write data without bus turnaround"; end;
@@ -372,12 +399,15 @@ begin
   for q : Sector do
     t := table[q];
     issued_access := false;
+    executing := grant = WRITE & grant_sector = q;
     if fifo_valid(frame_fifo[q]) then w := frame_fifo[q].entry[0]; else undefine w; end;
     undefine access;
     access.valid := true;
     access.write := true;
     access.sector := q;
     access.address := q * QWORDS + t.tail;
+    assert !executing | t.state = HEADER | t.state = STORE | t.state = RUN_START
+           | t.state = RUN_END "write grant without a word to write";
 
     switch t.state
     case IDLE:
@@ -385,6 +415,7 @@ begin
         close_run(t, IDLE);
       elsif fifo_valid(frame_fifo[q]) then
         fifo_pop(frame_fifo[q]);
+        popped[q] := true;
         if w.kind = HEAD then
           take_header(q, t, w);
         else
@@ -395,22 +426,27 @@ begin
     case DECIDE:
       if t.run_open then
         if free_words(t) >= 2 + RESERVE then close_run(t, DECIDE); else t.state := DROP; end;
-      elsif free_words(t) >= t.header.count + 2 + RESERVE then
-        t.state := HEADER;
       else
-        t.state := DROP;
+        t.fits := free_words(t) >= t.header.count + 2 + RESERVE;
+        t.state := ADMIT;
       end;
 
+    case ADMIT:
+      t.state := t.fits ? HEADER : DROP;
+      undefine t.fits;
+
     case HEADER:
-      if grant_write & chosen = q then
+      if executing then
         access.word := t.header;
         issued_access := true;
         t.state := STORE;
       end;
 
+    -- A grant whose word was flushed meanwhile executes as an idle cycle.
     case STORE:
-      if grant_write & chosen = q then
+      if executing & fifo_valid(frame_fifo[q]) then
         fifo_pop(frame_fifo[q]);
+        popped[q] := true;
         if w.kind = HEAD then
           take_header(q, t, w);
         elsif w.kind = DATA then
@@ -432,6 +468,7 @@ begin
     case DROP:
       if fifo_valid(frame_fifo[q]) then
         fifo_pop(frame_fifo[q]);
+        popped[q] := true;
         if w.kind = HEAD then
           take_header(q, t, w);
         elsif w.kind = DATA then
@@ -439,28 +476,47 @@ begin
           t.left := t.left - 1;
         else
           assert w.kind = TRAIL & t.left = 0 & w.frame = t.header.frame "trailer out of place";
-          record_drop(q, t, w.frame, w.lost);
+          t.drop_lost := w.lost;
+          undefine t.left;
+          t.state := SPAN;
+          if w.frame > ghost[q].taken then ghost[q].taken := w.frame; end;
         end;
       end;
 
+    case SPAN:
+      if !t.run_open then
+        open_run(t, t.header.frame, t.drop_lost);
+        end_frame(t);
+        undefine t.drop_lost;
+      else
+        t.state := COUNT;
+      end;
+
+    case COUNT:
+      count_drop(t);
+
+    case MERGE:
+      merge_drop(t);
+
     case RUN_START:
-      if grant_write & chosen = q then
-        access.word := make_word(RSTART, t.record_first, t.record_count, false);
+      if executing then
+        access.word := make_word(RSTART, t.run_first, t.run_count, false);
         issued_access := true;
         t.state := RUN_END;
       end;
 
     case RUN_END:
-      if grant_write & chosen = q then
-        access.word := make_word(REND, t.record_first, t.record_count, t.record_lost);
+      if executing then
+        access.word := make_word(REND, t.run_first, t.run_count, t.run_lost);
         issued_access := true;
         t.ready := t.used + 1;
         t.commit_tail := (t.tail + 1) % QWORDS;
         t.state := t.resume;
         undefine t.resume;
-        undefine t.record_first;
-        undefine t.record_count;
-        undefine t.record_lost;
+        t.run_open := false;
+        undefine t.run_first;
+        undefine t.run_count;
+        undefine t.run_lost;
       end;
     end;
 
@@ -472,7 +528,8 @@ begin
       t.used := t.used + 1;
     end;
 
-    if grant_read & chosen = q then
+    if grant = READ & grant_sector = q then
+      assert t.ready > 0 "read grant without a committed word";
       undefine access;
       access.valid := true;
       access.write := false;
@@ -488,9 +545,23 @@ begin
     table[q] := t;
   end;
 
+  -- REGISTERED REQUEST TERMS
+  for q : Sector do
+    if space[q] >= inflight_before[q] + (grant = READ & grant_sector = q ? 1 : 0) + 2 then
+      credit[q] := 2;
+    elsif space[q] >= inflight_before[q] + (grant = READ & grant_sector = q ? 1 : 0) + 1 then
+      credit[q] := 1;
+    else
+      credit[q] := 0;
+    end;
+    more[q] := level[q] >= (popped[q] ? 3 : 2);
+  end;
+  write_waiting := any_write;
+  read_waiting := any_read;
+
   -- SCHEDULER STATE
-  if (any_write | any_read) & !grant_write & !grant_read then
-    assert stalled < 4 "requests wait beyond the turnaround";
+  if (any_write | any_read) & !choose_write & !choose_read then
+    assert stalled < 5 "requests wait beyond the turnaround";
     stalled := stalled + 1;
   else
     stalled := 0;
@@ -498,12 +569,22 @@ begin
   if turn then
     write_dir := !write_dir;
     batch := 0;
-  elsif (grant_write | grant_read) & batch < BATCH then
+  elsif (choose_write | choose_read) & batch < BATCH then
     batch := batch + 1;
   end;
-  if grant_write then rr_write := (chosen + 1) % SECTORS; end;
-  if grant_read then rr_read := (chosen + 1) % SECTORS; end;
-  if grant_read then read_quiet := 0; elsif read_quiet < 3 then read_quiet := read_quiet + 1; end;
+  if choose_write then rr_write := (chosen + 1) % SECTORS; end;
+  if choose_read then rr_read := (chosen + 1) % SECTORS; end;
+  if choose_read then read_quiet := 0; elsif read_quiet < 3 then read_quiet := read_quiet + 1; end;
+  if choose_write then
+    grant := WRITE;
+    grant_sector := chosen;
+  elsif choose_read then
+    grant := READ;
+    grant_sector := chosen;
+  else
+    grant := NONE;
+    undefine grant_sector;
+  end;
 end;
 
 -- RULES
@@ -515,10 +596,11 @@ begin
   tick();
 end;
 
--- Only sector 0 varies its frames, to keep the state space small.
+-- Only sector 0 varies its frames, and the other sectors send frames of a
+-- header and a trailer, to keep the state space small.
 ruleset q : Sector; data : 0..MAXDATA do
   rule "merger header"
-    (q = 0 | data = MAXDATA)
+    (q = 0 | data = 0)
     & !in_reset[WCLK] & !source[q].inframe & source[q].frame <= last_of(q)
     & !frame_fifo[q].flushing & fifo_count(frame_fifo[q]) < DEPTH
   ==>
@@ -540,9 +622,10 @@ ruleset q : Sector do
   end;
 end;
 
+-- Only the last frame of sector 0 may carry the folded flag.
 ruleset q : Sector; lost : boolean do
   rule "merger trailer"
-    (q = 0 | !lost)
+    ((q = 0 & source[q].frame = FRAMES) | !lost)
     & !in_reset[WCLK] & source[q].inframe & source[q].left = 0
     & !frame_fifo[q].flushing & fifo_count(frame_fifo[q]) < DEPTH
   ==>
@@ -556,15 +639,6 @@ ruleset q : Sector; lost : boolean do
 end;
 
 ruleset q : Sector do
-  rule "read pointer reaches write side"
-    read_fifo[q].unseen > 0
-  ==>
-  begin
-    read_fifo[q].unseen := 0;
-  end;
-end;
-
-ruleset q : Sector do
   rule "matcher reads"
     !in_reset[MCLK] & fifo_valid(read_fifo[q])
   ==>
@@ -574,7 +648,6 @@ ruleset q : Sector do
   begin
     w := read_fifo[q].entry[0];
     fifo_pop(read_fifo[q]);
-    read_fifo[q].unseen := read_fifo[q].unseen + 1;
     r := reader[q];
 
     if w.kind = HEAD | w.kind = RSTART then
@@ -724,6 +797,14 @@ begin
   rr_write := 0;
   rr_read := 0;
   read_quiet := 3;
+  grant := NONE;
+  undefine grant_sector;
+  for q : Sector do
+    credit[q] := 0;
+    more[q] := false;
+  end;
+  write_waiting := false;
+  read_waiting := false;
   stalled := 0;
   for k : Stage do
     undefine pipe[k];
@@ -764,7 +845,7 @@ invariant "record fits"
 invariant "read data always have room"
   forall q : Sector do
     read_fifo[q].flushing
-    | table[q].inflight + read_fifo[q].count + read_fifo[q].unseen <= DEPTH
+    | table[q].inflight + read_fifo[q].count <= DEPTH
   end;
 
 invariant "committed words only"

@@ -1,33 +1,44 @@
-# Out-of-context run of one buffer manager
+# Out-of-context runs of one buffer manager
 
-We timed `buffer_manager` alone with `make buffer-ooc`: yosys 0.69 `read_slang` and `synth_ecp5 -nowidelut`, then nextpnr-ecp5 0.11.1 with `--85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 167`. The 167 MHz target is a third above the 125 MHz sclk. `sram_phy` is not in this run because its registers belong in the I/O cells, which only the top level has.
+We timed `buffer_manager` alone with `make buffer-ooc`: yosys 0.69 `read_slang` and `synth_ecp5 -nowidelut`, then nextpnr-ecp5 0.11.1 with `--85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 167` on seeds 1 to 4, two at a time. Seed 1 is the committed seed. The 167 MHz target is a third above the 125 MHz sclk. `sram_phy` is not in this run because its output stage sits in the I/O cells, which only the top level has. Paths from the input ports are not timed out of context.
 
 ## Results
 
-| Version | LUT4 | CCU2C | TRELLIS_COMB | TRELLIS_FF | DP16KD | Fmax |
+| Version | LUT4 | CCU2C | TRELLIS_COMB | TRELLIS_FF | Fmax, seed 1 | Seeds 2, 3, 4 |
 |---|---|---|---|---|---|---|
-| first | 1,526 | 571 | | 1,123 | 0 | 57.57 MHz |
-| plain round-robin pick, address and free registers | | | | | 0 | 92.05 MHz |
-| pointers moved on the grant | 1,651 | 618 | 3,153 | 1,192 | 0 | 98.73 MHz |
+| first | 1,526 | 571 | | 1,123 | 57.57 MHz | not run |
+| pointers moved on the grant, no grant register | 1,651 | 618 | 3,153 | 1,192 | 98.73 MHz | not run |
+| grant register, one-hot input states, registered request terms | 1,569 | 589 | 3,047 | 981 | 174.37 MHz | 168.41, 173.13, 182.82 MHz |
 
 ```
-Info: 	          TRELLIS_FF:    1192/  83640     1%
-Info: 	        TRELLIS_COMB:    3153/  83640     3%
-ERROR: Max frequency for clock 'clk': 98.73 MHz (FAIL at 167.00 MHz)
+seed 1: Info: Max frequency for clock 'clk': 174.37 MHz (PASS at 167.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 168.41 MHz (PASS at 167.00 MHz)
+seed 3: Info: Max frequency for clock 'clk': 173.13 MHz (PASS at 167.00 MHz)
+seed 4: Info: Max frequency for clock 'clk': 182.82 MHz (PASS at 167.00 MHz)
+Info: 	          TRELLIS_FF:     981/  83640     1%
+Info: 	        TRELLIS_COMB:    3047/  83640     3%
 ```
 
-The target is not met, and the figure is also below the 125 MHz sclk itself.
+All four seeds meet 167 MHz. Seed 2 has the least margin (0.06 ns).
 
-## Cause
+## Cause and fix
 
-The first version computed the round-robin choice with a modulo on 32-bit sums, which became two carry chains, and added the queue base to the offset after the grant. We replaced the choice by a table, kept SRAM addresses, free space and a `ready > 0` flag in registers, and moved the pointers on every grant, with the word check only selecting a rollback.
+The old critical path ran from the read credit compare through the direction and the grant into `in_ready` and the table updates, 10.1 ns in one cycle. The choice is now registered: requests and the direction choose a sector in one cycle, and the grant registers pop the word, move the pointers and issue the access in the next (specification, section Grant stage). A sector whose grant is executing is chosen again only when a second word or a second read credit is certain, which the request terms registered a cycle ahead tell.
 
-The remaining path runs from the read credit compare (`inflight < out_space`) through the direction and grant logic, which has a large fanout, into `in_ready` and the table updates, 10.1 ns in all. Every request, the grant and its effect on the tables sit in one cycle. The fix is a grant register: requests are computed one cycle ahead from registered state and the grant takes effect one cycle later, with a sector just granted needing two words or two credits to be granted again. That changes the pipeline that the Murphi model checks, so it has to be modelled again before the RTL changes.
+With the grant registered, a series of shorter paths came up in turn, each fixed as follows:
 
-The logic is also about twice the plan's 1,500 LUTs per manager. Most of it is the 32-bit run registers and their compares, the 19 and 20-bit pointers and counters of three sectors, and the 36-bit word multiplexers.
+- the run compare after a dropped frame (32-bit subtract, 24-bit compare and count update in one cycle, 6.9 ns) is split over the new states `SPAN`, `COUNT` and `MERGE`;
+- the admission compare (`used + size` against the queue size, two carry chains, 6.6 ns) now compares `free` with the frame length in `DECIDE`, and the new state `ADMIT` acts on the registered result;
+- the input states are one-hot, so every state test is one register bit;
+- the read credit (`out_space` against `inflight + 1`, three chains) is a 5-bit compare registered a cycle ahead together with `ready >= 1` and `ready >= 2`;
+- `batch == 8`, `read_quiet == 3` and the urgent level are registered flags, and the direction is judged from the requests of the previous cycle, so the request OR stays out of the choice.
+
+The paths left at 5.7 to 5.9 ns run from the sector registers through the write request and the round-robin pick into the grant and batch registers, with about 0.6 ns of routing per LUT level.
+
+## Area
+
+The run-next register (32 bits), the closed-run record registers (65 bits), the frame size and the `used` counter are gone, which saves 211 flip-flops. A split now writes the open run directly and opens the new one afterwards from the dropped frame's number, which waits in the header register. The count flags, the registered request terms and the `span` register add back some of that. Combinational cells fell only 3 %, so a manager still takes about twice the plan's 1,500 LUTs, mostly in the 19 and 20-bit pointers and counters of three sectors and the 36-bit word multiplexer.
 
 ## Unchecked
 
-The run has no I/O timing, and the SRAM interface budget (capture window, sclk_shift phase, capture to sclk path) is written down in the Queue protocol section but not timed. Only one seed was run.
-
-The RTL passed the eight `tests/cases/queue_*` descriptions in a local Verilator smoke testbench with a pipelined SRAM model and pin checks for turnaround, `gw_n` and DQ contention. The testbench is not committed. Two mutants (a write three cycles after a read, a frame admitted with a run open) made it fail.
+The top-level timing of the paths from the frame FIFO outputs into the manager (the record count sum into `left`, `in_level` into `more`) and of `out_space` into the read credit is not in this run. `sram_phy` packed and routed in a small wrapper on the SRAM A pins of the board's constraints (61 IOLOGIC cells, ODDRX1F outputs with fabric tristate control), but the capture to sclk path was not timed there, because the wrapper ran the capture on sclk itself.
