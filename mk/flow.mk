@@ -7,6 +7,7 @@ ECP5_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DEVICE_ARGS  := --85k --package CABGA554 --speed 8
 SEED         ?= 1
 SEEDS        ?= 1 2 3 4
+PNR_THREADS  ?= 3
 STAGE        := $(PYTHON) scripts/stage.py --build $(BUILD)
 NETLIST      := $(BUILD)/synth/latest/barwing.json
 
@@ -29,7 +30,7 @@ pnr: synth
 pnr-only:
 	$(STAGE) --name pnr-seed$(SEED) --inputs $(NETLIST) $(LPF) $(TIMING_LPF) -- sh -c ' \
 	  nextpnr-ecp5 $(DEVICE_ARGS) --lpf $(LPF) --lpf $(TIMING_LPF) --json $(NETLIST) \
-	    --placer static --seed $(SEED) --detailed-timing-report --report $$OUT/report.json --write $$OUT/routed.json \
+	    --placer static --parallel-refine --threads $(PNR_THREADS) --router router2 --seed $(SEED) --detailed-timing-report --report $$OUT/report.json --write $$OUT/routed.json \
 	    --textcfg $$OUT/barwing.config --log $$OUT/nextpnr.log --quiet'
 
 pnr-seeds: synth

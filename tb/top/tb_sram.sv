@@ -8,6 +8,8 @@ module tb_sram #(
   parameter longint TS_PS     = 1400,
   parameter longint TH_PS     = 400,
   parameter longint TRACE_PS  = 600,
+  parameter longint PAD_OUT_PS = 4500,  // FPGA clock to pad, an assumed figure of the interface note
+  parameter longint PAD_IN_PS  = 500,   // FPGA pad to capture register, assumed
   parameter int     MAX_REPORTS = 10
 ) (
   input  wire        clk,
@@ -20,10 +22,14 @@ module tb_sram #(
   input  wire        check_enable
 );
 
-  // Pin times are taken at the FPGA. Both trace delays appear only on read data,
-  // because the clock and the inputs travel the same way.
-  localparam longint VALID_PS = TCO_PS + 2 * TRACE_PS;
-  localparam longint HOLD_PS  = TOH_PS + 2 * TRACE_PS;
+  // Pin times are taken at the FPGA, and the design has no pad delays in simulation. The
+  // SRAM clock, inputs and write data leave the FPGA together, so the model samples them on
+  // the FPGA's edges, and only read data carry the whole path: both pads and both traces.
+  // They are valid from VALID_PS after the edge that ends their cycle until HOLD_PS after it.
+  localparam longint PATH_PS  = PAD_OUT_PS + 2 * TRACE_PS + PAD_IN_PS;
+  localparam longint VALID_PS = PATH_PS + TCO_PS;
+  localparam longint HOLD_PS  = PATH_PS + TOH_PS;
+  localparam longint PERIOD_PS = 8000;
 
   // MEMORY
 `ifdef __ICARUS__
@@ -170,6 +176,9 @@ module tb_sram #(
     drive_data = '0;
   end
 
+  bit          current_due, prior_due;   // data leaving at this edge and at the one before
+  logic [35:0] current_word, prior_word;
+
   always @(posedge clk) begin : edge_process
     logic [19:0] address;
     logic [35:0] data;
@@ -205,7 +214,8 @@ module tb_sram #(
       protocol_errors++;
       report("oe_n high while read data are due");
     end
-    if (check_enable && !data_due && oe_low) begin
+    // oe_n may fall one cycle early, because the SRAM drives nothing before its data leave
+    if (check_enable && !data_due && !read_decided && oe_low) begin
       protocol_errors++;
       report("oe_n low without read data due");
     end
@@ -272,23 +282,33 @@ module tb_sram #(
     last_edge = $time;
     edge_count++;
 
-    // output register: old data held for HOLD_PS, new data valid after VALID_PS
-    #(HOLD_PS);
-    drive_state = leaving ? DRIVE_INVALID : DRIVE_OFF;
-    check_bus();
-    #(VALID_PS - HOLD_PS - 1);
-    if (leaving) begin
-      drive_data = leaving_data;
+    prior_due   = current_due;
+    prior_word  = current_word;
+    current_due  = leaving;
+    current_word = leaving_data;
+  end
+
+  // OUTPUT DRIVER
+  // Data that leave at edge k appear VALID_PS after it, which is later than edge k + 1, so
+  // the driver runs one edge behind: old data go invalid at HOLD_PS - PERIOD_PS and the new
+  // word turns valid at VALID_PS - PERIOD_PS after each edge.
+  always @(posedge clk) begin : driver_process
+    #(VALID_PS - PERIOD_PS);
+    if (prior_due) begin
+      drive_data = prior_word;
       drive_state = DRIVE_VALID;
       check_bus();
     end
+    #(HOLD_PS - (VALID_PS - PERIOD_PS));
+    drive_state = DRIVE_OFF;
+    check_bus();
   end
 
   // Edges closer than the output timing would be missed by the edge process.
   longint previous_edge;
   initial previous_edge = -1000000;
   always @(posedge clk) begin
-    if (check_enable && $time - previous_edge <= VALID_PS) begin
+    if (check_enable && $time - previous_edge < PERIOD_PS - 100) begin
       protocol_errors++;
       report("clock period shorter than the output timing allows");
     end
