@@ -2,16 +2,28 @@
 
 LINT_CONFIG := $(sort $(wildcard rtl/*.vlt rtl/*/*.vlt))
 
-.PHONY: lint ci
+.PHONY: lint ci mutants
 
 lint:
 	verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module barwing_top \
 	  $(LINT_CONFIG) tb/prims/lint.vlt $(RTL_FILES) $(sort $(wildcard tb/prims/*.v))
 
+# Top-level cases share one testbench build, so they run after it.
+tbtop-case-%:
+	$(MAKE) tbtop-run CASE=$*
+
+tbtop-reset-%:
+	$(MAKE) tbtop-run CASE=basic TBTOP_ARGS='+soft_reset=$*@150:6'
+
+mutants:
+	$(PYTHON) scripts/mutate.py run --build $(BUILD)
+
 CI_FIRST  := lint model-test pins-check pins-test pins-smoke \
              unit-cluster-centroid unit-cluster-clusterer unit-link-frame unit-link-rx unit-sector \
+             unit-match unit-buffer unit-output unit-control unit-cdc \
              tbtop-build synth
-CI_SECOND := pack
+CI_SECOND := tbtop-case-basic tbtop-case-dr1_edges tbtop-case-lost_links tbtop-case-settings_change \
+             tbtop-reset-wclk tbtop-reset-wclk_r tbtop-reset-sclk tbtop-reset-mclk pack mutants
 
 ci:
 	$(PYTHON) scripts/ci_tests.py --jobs 4 $(CI_FIRST) :: $(CI_SECOND)

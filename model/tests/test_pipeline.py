@@ -122,3 +122,22 @@ def test_band_copies_are_not_output():
     clusters = [word for word in result.output if word >> 30 == 0]
     assert clusters == [word_cluster(1, 0, False, 32)]
     assert len(result.sector_words[0]) == 3  # the copy is stored in sector 0
+
+
+def test_gap_longer_than_the_frame_number_wrap():
+    # A sector that loses 75,000 frames (150 ms) gets one flagged word for each of them, not
+    # 75,000 modulo 65,536, because frame numbers are 32 bits wide inside the board.
+    def frame(number):
+        return MatcherFrame(number, Flags(), 0, 1, [])
+
+    first = 1000
+    gap = 75000
+    streams = [[frame(first), frame(first + gap + 1)]] + [
+        [frame(first), MatcherFrame(first + 1, Flags(overflow=True), 0, gap), frame(first + gap + 1)]
+        for _ in range(5)]
+    words = framer(streams, first, first + gap + 1)
+    sector_zero = [word for word in eof_words(words) if word >> 27 & 7 == 0]
+    assert len(sector_zero) == gap + 2
+    gaps = [word for word in sector_zero if word >> 22 & 31 == GAP_FLAGS.bits()]
+    assert len(gaps) == gap
+    assert [word & 0xFFFF for word in sector_zero[:3]] == [first, first + 1, first + 2]
