@@ -33,3 +33,46 @@ its out-of-context target (121 MHz against 133 MHz).
 
 Fix for the next run: router2, a parallel placement refinement, and an area cut in the sector
 path.
+
+## Run 2: router2 on the whole design, did not route
+
+Netlist after the framer's two-word scheduler, the sector path's first area pass and the
+buffer manager's grant stage. Flow: `make synth` (22 minutes) and `make pnr-only SEED=1` with
+`--placer static --parallel-refine --threads 3 --router router2`.
+
+```
+Info:          DP16KD:     150/    208    72%
+Info:      MULT18X18D:      48/    156    30%
+Info:      TRELLIS_FF:   47578/  83640    56%
+Info:    TRELLIS_COMB:   76850/  83640    91%
+Info: SA placement time 1147.41s
+Info: Max frequency for clock '$glbnet$wclk_r': 99.14 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock   '$glbnet$wclk': 65.54 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock   '$glbnet$mclk': 74.02 MHz (FAIL at 90.00 MHz)
+Info: Max frequency for clock   '$glbnet$rclk': 64.83 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock   '$glbnet$sclk': 75.63 MHz (FAIL at 125.00 MHz)
+Info:     iter=10 wires=1439861 overused=15464 overuse=15775 archfail=NA
+Info:     iter=16 wires=1468449 overused=21207 overuse=21776 archfail=NA
+```
+
+The placement estimates improved on run 1 (wclk 52.8 to 65.5 MHz, wclk_r 68.4 to 99.1, sclk
+67.1 to 75.6, mclk 73.7 to 74.0), but the router could not resolve the congestion: overused
+wires fell to 15,464 at iteration 10 and then grew again to 21,207 at iteration 16, after about
+25 minutes of routing. The run was stopped. Nothing was routed, so no timing, hold or crossing
+figure stands and no bitstream was packed.
+
+| Figure | Run 1 | Run 2 |
+|---|---|---|
+| logic cells | 75,856 (90 %) | 76,850 (91 %) |
+| DP16KD | 144 | 150 |
+| wclk estimate | 52.8 MHz | 65.5 MHz |
+| sclk estimate | 67.1 MHz | 75.6 MHz |
+| mclk estimate | 73.7 MHz | 74.0 MHz |
+| routing | stopped, router1 | stopped, router2 diverging |
+
+Cause: the design is too full for this device's routing at 91 % of the logic cells. The
+requirements' estimate for the whole design is 51,400 LUTs, and the largest overruns are the
+sector path (about 31,400 cells against about 20,400 for the same units), the link receivers
+(about 14,100 against 13,200), the framer (about 5,000 against 2,500) and the buffer managers
+(about 6,100 against 3,000). The next step is the structural cut of the sector path (copies in
+block RAM instead of 48 LUT-RAM FIFOs, a serial majority scan) and a floorplan by sector.
