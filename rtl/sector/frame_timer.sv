@@ -529,13 +529,30 @@ module frame_timer
   end
 
   // LOST-SYNC COUNTERS
+  // One hybrid a cycle after every close, so that a single incrementer serves all 24. The
+  // last count moves 24 cycles after the close, long before the next one.
+  logic [HYBRIDS-1:0] sync_turn;
+  logic [HYBRIDS-1:0] sync_bad;
+  logic [7:0]         sync_value;
+
+  always_comb begin
+    sync_value = 8'd0;
+    for (int h = 0; h < HYBRIDS; h++)
+      sync_value = sync_value | (sync_turn[h] ? lost_sync_count[h] : 8'd0);
+  end
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      sync_turn       <= '0;
       lost_sync_count <= '0;
-    else if (close)
+    end else begin
+      sync_turn <= close ? HYBRIDS'(1) : sync_turn << 1;
       for (int h = 0; h < HYBRIDS; h++)
-        if (close_bad[h] && lost_sync_count[h] != 8'hFF)
-          lost_sync_count[h] <= lost_sync_count[h] + 8'd1;
+        if (sync_turn[h] && sync_bad[h] && sync_value != 8'hFF)
+          lost_sync_count[h] <= sync_value + 8'd1;
+    end
+    if (close)
+      sync_bad <= close_bad;
   end
 
 endmodule

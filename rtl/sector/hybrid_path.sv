@@ -40,21 +40,19 @@ module hybrid_path
   output logic        present,
   output logic        present_invalid,
   output logic        present_truncated,
+  output logic [3:0]  head_index,
   output logic [4:0]  own_count,
-  output logic [8:0]  own_base,
   input  logic [7:0]  own_pair,
   input  logic        own_select,
   output logic [1:0][14:0] own_data,
   output logic [4:0]  left_count,
-  output logic [8:0]  left_base,
-  input  logic [7:0]  left_pair,
-  input  logic        left_select,
-  output logic [1:0][14:0] left_data,
   output logic [4:0]  right_count,
-  output logic [8:0]  right_base,
-  input  logic [7:0]  right_pair,
-  input  logic        right_select,
-  output logic [1:0][14:0] right_data
+
+  // COPY WRITES
+  output logic        copy_left,
+  output logic        copy_right,
+  output logic [7:0]  copy_address,
+  output logic [11:0] copy_record
 );
 
   logic        cluster_valid;
@@ -125,21 +123,17 @@ module hybrid_path
     .present           (present),
     .present_invalid   (present_invalid),
     .present_truncated (present_truncated),
+    .head_index        (head_index),
     .own_count         (own_count),
-    .own_base          (own_base),
     .own_pair          (own_pair),
     .own_select        (own_select),
     .own_data          (own_data),
     .left_count        (left_count),
-    .left_base         (left_base),
-    .left_pair         (left_pair),
-    .left_select       (left_select),
-    .left_data         (left_data),
     .right_count       (right_count),
-    .right_base        (right_base),
-    .right_pair        (right_pair),
-    .right_select      (right_select),
-    .right_data        (right_data)
+    .copy_left         (copy_left),
+    .copy_right        (copy_right),
+    .copy_address      (copy_address),
+    .copy_record       (copy_record)
   );
 
 endmodule

@@ -1,4 +1,4 @@
-// Sector merger: builds one sector frame from twelve source FIFOs at every slot close.
+// Sector merger: builds one sector frame from twelve sources at every slot close.
 module merger
   import barwing_pkg::*;
 (
@@ -16,10 +16,18 @@ module merger
 
   // SOURCES, layer l at 3 l (origin left), 3 l + 1 (own) and 3 l + 2 (origin right)
   input  logic [11:0][4:0]       source_count,
-  input  logic [11:0][8:0]       source_base,
+  input  logic [11:0][3:0]       source_index,    // block of the source's head frame
   output logic [7:0]             source_pair,
-  output logic [11:0]            source_select,
-  input  logic [11:0][1:0][14:0] source_data,     // zero unless selected
+  output logic [3:0]             own_select,
+  input  logic [3:0][1:0][14:0]  own_data,        // zero unless selected
+
+  // COPY WRITES, sent right by the left neighbour and sent left by the right neighbour
+  input  logic [3:0]             from_left_write,
+  input  logic [3:0][7:0]        from_left_address,
+  input  logic [3:0][11:0]       from_left_record,
+  input  logic [3:0]             from_right_write,
+  input  logic [3:0][7:0]        from_right_address,
+  input  logic [3:0][11:0]       from_right_record,
 
   // SECTOR FRAME FIFO
   output logic        frame_valid,
@@ -28,8 +36,6 @@ module merger
   input  logic [9:0]  frame_space
 );
 
-  localparam logic [13:0] RIGHT_BASE = 14'(SECTOR_SPAN - 2048);
-
   typedef enum logic [2:0] {IDLE, SETTLE, SIZE, LENGTH, START, DATA, TRAILER} state_t;
 
   state_t      state;
@@ -37,7 +43,7 @@ module merger
   logic [3:0]  missing;
   logic [3:0]  flags;
   logic [11:0][4:0] count;
-  logic [11:0][8:0] base;
+  logic [11:0][3:0] index;
   logic [3:0][5:0]  layer_count;
   logic [7:0]  total;
   logic [7:0]  length;
@@ -60,6 +66,10 @@ module merger
   logic [11:0] later;
   logic [3:0]  source_next;
   logic        source_found;
+  logic        own_source;
+
+  // Own frames take blocks of 32 records, copies blocks of 16.
+  assign own_source = source == 4'd1 || source == 4'd4 || source == 4'd7 || source == 4'd10;
 
   always_comb begin
     take_two = !address[0] && remaining[4:1] != 4'd0;
@@ -75,8 +85,47 @@ module merger
       end
   end
 
+  // COPY STORES
+  // One block RAM per layer holds the copies arriving from both neighbours, from the left in
+  // its lower half, in blocks of 16 records per frame. The two routers write in alternate
+  // cycles. A read takes two registers, as in the routers, and the first is cleared unless
+  // the store is selected. A block is never written while it is read, as in the own RAM.
+  logic [11:0]            source_select;
+  logic [3:0][1:0][14:0]  copy_data;
+
+  for (genvar l = 0; l < LAYERS; l++) begin : layer
+    (* ram_style = "block", no_rw_check *)
+    logic [1:0][17:0] store [256];
+    logic [1:0][11:0] store_word;
+    logic [7:0]       write_address;
+    logic [11:0]      write_record;
+    logic             read;
+
+    assign write_address = from_left_write[l] ? from_left_address[l] : from_right_address[l];
+    assign write_record  = from_left_write[l] ? from_left_record[l] : from_right_record[l];
+
+    always_ff @(posedge clk)
+      if (from_left_write[l] || from_right_write[l])
+        store[{from_right_write[l], write_address[7:1]}][write_address[0]] <= 18'(write_record);
+
+    assign read = source_select[3 * l] || source_select[3 * l + 2];
+
+    always_ff @(posedge clk) begin
+      if (!read)
+        store_word <= '0;
+      else begin
+        store_word[0] <= store[{source_select[3 * l + 2], source_pair[6:0]}][0][11:0];
+        store_word[1] <= store[{source_select[3 * l + 2], source_pair[6:0]}][1][11:0];
+      end
+      copy_data[l][0] <= {store_word[0][11], 3'd0, store_word[0][10:0]};
+      copy_data[l][1] <= {store_word[1][11], 3'd0, store_word[1][10:0]};
+    end
+
+    assign own_select[l] = source_select[3 * l + 1];
+  end
+
   // READ PIPELINE
-  // Request, two router read registers, then the gathered pair in a register of its own.
+  // Request, two read registers, then the gathered pair in a register of its own.
   logic             request_valid, read_valid, response_valid, gather_valid;
   logic [3:0]       request_source, read_source, response_source, gather_source;
   logic             request_odd, read_odd, response_odd, gather_odd;
@@ -84,11 +133,11 @@ module merger
   logic [1:0][14:0] response_pair;
   logic [1:0][14:0] gather_pair;
 
-  // Only the selected router drives its data, so an OR gathers them.
+  // Only the selected source drives its data, so an OR gathers them.
   always_comb begin
     response_pair = '0;
-    for (int k = 0; k < 12; k++)
-      response_pair = response_pair | source_data[k];
+    for (int l = 0; l < LAYERS; l++)
+      response_pair = response_pair | own_data[l] | copy_data[l];
   end
 
   always_ff @(posedge clk) begin
@@ -123,13 +172,13 @@ module merger
   end
 
   // RECORDS FROM THE RESPONSE
-  function automatic record_t rebuild(input logic [3:0] source_index, input logic [14:0] stored);
+  function automatic record_t rebuild(input logic [3:0] number, input logic [14:0] stored);
     record_t value;
     value.long_flag = stored[14];
-    case (source_index % 4'd3)
+    case (number % 4'd3)
       4'd0: begin
         value.origin   = ORIGIN_LEFT;
-        value.position = RIGHT_BASE + {3'd0, stored[10:0]};
+        value.position = {3'b101, stored[10:0]};       // pos - 10240 was stored
       end
       4'd1: begin
         value.origin   = ORIGIN_OWN;
@@ -211,7 +260,7 @@ module merger
         SETTLE: begin
           if (settled) begin
             count   <= source_count;
-            base    <= source_base;
+            index   <= source_index;
             missing <= ~layer_present;
             flags   <= frame_flags;
             state <= SIZE;
@@ -252,7 +301,7 @@ module merger
 
         DATA: begin
           if (loading) begin
-            address   <= base[source];
+            address   <= own_source ? {index[source], 5'd0} : {1'b0, index[source], 4'd0};
             remaining <= count[source];
             loading   <= 1'b0;
             issuing   <= 1'b1;

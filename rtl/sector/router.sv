@@ -1,9 +1,7 @@
-// Sector router of one hybrid: routing table, boundary copies and the three source FIFOs.
+// Sector router of one hybrid: routing table, boundary copies, own records and frame counts.
 module router
   import barwing_pkg::*;
 #(
-  parameter int OWN_DEPTH   = 512,
-  parameter int COPY_DEPTH  = 64,
   parameter int COUNT_DEPTH = 16
 ) (
   input  logic        clk,
@@ -38,32 +36,24 @@ module router
   output logic        present,
   output logic        present_invalid,
   output logic        present_truncated,
+  output logic [3:0]  head_index,      // block of the head frame in the own RAM and copy stores
   output logic [4:0]  own_count,
-  output logic [8:0]  own_base,
   input  logic [7:0]  own_pair,
   input  logic        own_select,
   output logic [1:0][14:0] own_data,
   output logic [4:0]  left_count,
-  output logic [8:0]  left_base,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]  left_pair,       // copy FIFOs use the low bits
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic        left_select,
-  output logic [1:0][14:0] left_data,
   output logic [4:0]  right_count,
-  output logic [8:0]  right_base,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]  right_pair,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic        right_select,
-  output logic [1:0][14:0] right_data
+
+  // COPY WRITES TO THE NEIGHBOURS' COPY STORES
+  output logic        copy_left,       // write in this cycle, odd cycles only
+  output logic        copy_right,      // write in this cycle, even cycles only
+  output logic [7:0]  copy_address,
+  output logic [11:0] copy_record
 );
 
-  localparam int OWN_BITS   = $clog2(OWN_DEPTH);
-  localparam int COPY_BITS  = $clog2(COPY_DEPTH);
   localparam int COUNT_BITS = $clog2(COUNT_DEPTH);
   localparam int COPY_LIMIT = 16;
-  localparam int OWN_LIMIT  = 31;
+  localparam int OWN_BLOCK  = 32;     // records of one frame, at most 31
 
   // STREAM REGISTER
   // The clusterer can be placed far away, so its stream is registered before any logic.
@@ -95,7 +85,7 @@ module router
   end
 
   // INPUT REGISTER WITH ROUTE LOOKUP
-  // Copies sent right are stored as pos - 10240, so both copy FIFOs keep 11-bit positions.
+  // Copies sent right are stored as pos - 10240, so the copy stores keep 11-bit positions.
   // The band is below 2048, so a copy to the right has pos[13:11] = 101 and one to the left
   // has pos[13:11] = 000, and both compares need only the low eleven bits.
   logic        in_valid;
@@ -141,26 +131,18 @@ module router
                      route_bits[0]};
   end
 
-  // POINTERS
-  logic [OWN_BITS:0]   own_write, own_read;
-  logic [COPY_BITS:0]  left_write, left_read;
-  logic [COPY_BITS:0]  right_write, right_read;
+  // COUNT POINTERS
+  // Every frame owns the block of its count entry in the own RAM and in the copy stores, so
+  // only the count FIFO can run out of space. Space is registered, so it keeps one more entry
+  // free than a frame can use.
   logic [COUNT_BITS:0] count_write, count_read;
-
-  logic [OWN_BITS:0]   own_used;
-  logic [COPY_BITS:0]  left_used, right_used;
+  logic [COUNT_BITS-1:0] block;
   logic                space;
 
-  assign own_used   = own_write - own_read;
-  assign left_used  = left_write - left_read;
-  assign right_used = right_write - right_read;
+  assign block = count_write[COUNT_BITS-1:0];
 
-  // Space is registered, so it keeps one more entry free than a frame can use.
   always_ff @(posedge clk)
-    space <= (count_write - count_read) < (COUNT_BITS + 1)'(COUNT_DEPTH - 1)
-             && own_used < (OWN_BITS + 1)'(OWN_DEPTH - OWN_LIMIT)
-             && left_used < (COPY_BITS + 1)'(COPY_DEPTH - COPY_LIMIT)
-             && right_used < (COPY_BITS + 1)'(COPY_DEPTH - COPY_LIMIT);
+    space <= (count_write - count_read) < (COUNT_BITS + 1)'(COUNT_DEPTH - 1);
 
   // FRAME STATE
   // A frame is accepted or dropped at its first token. Only this frame writes until its end,
@@ -221,53 +203,87 @@ module router
     end
   end
 
-  // OWN FIFO, two records per block RAM word
-  logic [1:0][17:0] own_ram [OWN_DEPTH / 2];
+  // OWN RAM, two records per block RAM word
+  // A frame is read only after its end and its block is written again only after its entry
+  // has left, so a read never meets a write to its word and the collision logic is left out.
+  (* no_rw_check *)
+  logic [1:0][17:0] own_ram [COUNT_DEPTH * OWN_BLOCK / 2];
   logic [17:0]      own_entry;
 
   assign own_entry = {3'd0, in_long, in_position};
 
   always_ff @(posedge clk)
     if (own_take)
-      own_ram[own_write[OWN_BITS-1:1]][own_write[0]] <= own_entry;
+      own_ram[{block, own_frame[4:1]}][own_frame[0]] <= own_entry;
 
-  // READ SIDE, two registers for every FIFO
-  // The block RAM output is slow, so every read takes two cycles, the copies too, and the
-  // select that zeroes the output is delayed to match.
+  // OWN READ SIDE
+  // The block RAM output register is cleared unless the merger selected this router, so the
+  // second register needs no gating and the mergers gather their sources with an OR.
   logic [1:0][14:0] own_word;
-  logic [1:0][11:0] left_word, right_word;
-  logic             own_chosen, left_chosen, right_chosen;
 
   always_ff @(posedge clk) begin
-    own_word[0] <= own_ram[own_pair[OWN_BITS-2:0]][0][14:0];
-    own_word[1] <= own_ram[own_pair[OWN_BITS-2:0]][1][14:0];
+    if (!own_select)
+      own_word <= '0;
+    else begin
+      own_word[0] <= own_ram[own_pair][0][14:0];
+      own_word[1] <= own_ram[own_pair][1][14:0];
+    end
+    own_data <= own_word;
   end
 
+  // COPY WRITES
+  // The copy stores of a sector layer take copies sent right in even cycles and copies sent
+  // left in odd cycles, so its two writers share one port. A copy waits in the write register
+  // for its cycle, and a second copy that comes meanwhile waits behind it. Copies come at most
+  // once in two cycles except for a piece closed by the end of frame right after a hit, which
+  // is followed by a long gap, so two registers never overflow.
+  typedef struct packed {
+    logic        right;
+    logic [7:0]  address;
+    logic [11:0] record;
+  } copy_t;
+
+  logic  phase;                 // even cycle while low
+  logic  write_valid, hold_valid;
+  copy_t write_copy, hold_copy, taken_copy;
+  logic  copy_take;
+  logic  written;
+
+  assign copy_take  = left_take || right_take;
+  assign taken_copy = '{right: right_take,
+                        address: {block, right_take ? right_frame[3:0] : left_frame[3:0]},
+                        record: {in_long, in_position[10:0]}};
+  assign written    = write_valid && (write_copy.right ? !phase : phase);
+
   always_ff @(posedge clk) begin
-    own_chosen   <= own_select;
-    left_chosen  <= left_select;
-    right_chosen <= right_select;
-    own_data     <= own_chosen ? own_word : '0;
-    left_data[0]  <= left_chosen ? {left_word[0][11], 3'd0, left_word[0][10:0]} : '0;
-    left_data[1]  <= left_chosen ? {left_word[1][11], 3'd0, left_word[1][10:0]} : '0;
-    right_data[0] <= right_chosen ? {right_word[0][11], 3'd0, right_word[0][10:0]} : '0;
-    right_data[1] <= right_chosen ? {right_word[1][11], 3'd0, right_word[1][10:0]} : '0;
+    if (rst) begin
+      phase       <= 1'b0;
+      write_valid <= 1'b0;
+      hold_valid  <= 1'b0;
+    end else begin
+      phase <= !phase;
+      if (!write_valid || written) begin
+        write_valid <= hold_valid || copy_take;
+        write_copy  <= hold_valid ? hold_copy : taken_copy;
+        hold_valid  <= hold_valid && copy_take;
+        hold_copy   <= taken_copy;
+      end else if (copy_take) begin
+        hold_valid <= 1'b1;
+        hold_copy  <= taken_copy;
+      end
+    end
   end
 
-  // COPY FIFOS, two records per LUT RAM word
-  logic [1:0][11:0] left_ram [COPY_DEPTH / 2];
-  logic [1:0][11:0] right_ram [COPY_DEPTH / 2];
-  always_ff @(posedge clk) begin
-    if (left_take)
-      left_ram[left_write[COPY_BITS-1:1]][left_write[0]] <= {in_long, in_position[10:0]};
-    if (right_take)
-      right_ram[right_write[COPY_BITS-1:1]][right_write[0]] <= {in_long, in_position[10:0]};
-  end
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && copy_take && hold_valid && write_valid && !written)
+      $error("router copy registers overflow");
+`endif
 
-  always_ff @(posedge clk) begin
-    left_word  <= left_ram[left_pair[COPY_BITS-2:0]];
-    right_word <= right_ram[right_pair[COPY_BITS-2:0]];
-  end
+  assign copy_left    = write_valid && !write_copy.right && phase;
+  assign copy_right   = write_valid && write_copy.right && !phase;
+  assign copy_address = write_copy.address;
+  assign copy_record  = write_copy.record;
 
   // COUNT FIFO
   typedef struct packed {
@@ -284,7 +300,7 @@ module router
   count_entry_t head;
   logic         count_push;
 
-  // A lost frame still gets an entry so that the cleaner skips its records. A frame that was
+  // A lost frame still gets an entry so that its block stays reserved. A frame that was
   // still open at the cut of its slot arrives here lost, so an entry kept is one in time.
   assign count_push = in_end && accepted;
 
@@ -333,29 +349,13 @@ module router
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      own_write   <= '0;
-      own_read    <= '0;
-      left_write  <= '0;
-      left_read   <= '0;
-      right_write <= '0;
-      right_read  <= '0;
       count_write <= '0;
       count_read  <= '0;
     end else begin
-      if (own_take)
-        own_write <= own_write + 1'b1;
-      if (left_take)
-        left_write <= left_write + 1'b1;
-      if (right_take)
-        right_write <= right_write + 1'b1;
       if (count_push)
         count_write <= count_write + 1'b1;
-      if (stale) begin
-        own_read   <= own_read + (OWN_BITS + 1)'(head.own);
-        left_read  <= left_read + (COPY_BITS + 1)'(head.left);
-        right_read <= right_read + (COPY_BITS + 1)'(head.right);
+      if (stale)
         count_read <= count_read + 1'b1;
-      end
     end
   end
 
@@ -374,9 +374,7 @@ module router
     own_count   <= current ? head.own : 5'd0;
     left_count  <= current ? head.left : 5'd0;
     right_count <= current ? head.right : 5'd0;
-    own_base    <= 9'(own_read[OWN_BITS-1:0]);
-    left_base   <= 9'(left_read[COPY_BITS-1:0]);
-    right_base  <= 9'(right_read[COPY_BITS-1:0]);
+    head_index  <= count_read[COUNT_BITS-1:0];
   end
 
 endmodule

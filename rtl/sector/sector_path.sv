@@ -115,23 +115,21 @@ module sector_path
   logic [HYBRIDS-1:0]            settled;
   logic [HYBRIDS-1:0]            present, present_invalid, present_truncated;
   logic [HYBRIDS-1:0][4:0]       own_count, left_count, right_count;
-  logic [HYBRIDS-1:0][8:0]       own_base, left_base, right_base;
-  logic [HYBRIDS-1:0][7:0]       own_pair, left_pair, right_pair;
-  logic [HYBRIDS-1:0][1:0][14:0] own_data, left_data, right_data;
+  logic [HYBRIDS-1:0][3:0]       head_index;
+  logic [HYBRIDS-1:0][7:0]       own_pair;
+  logic [HYBRIDS-1:0][1:0][14:0] own_data;
+  logic [HYBRIDS-1:0]            copy_left, copy_right;
+  logic [HYBRIDS-1:0][7:0]       copy_address;
+  logic [HYBRIDS-1:0][11:0]      copy_record;
   logic [SECTORS-1:0][7:0]       source_pair;
-  logic [SECTORS-1:0][11:0]      source_select;
-  logic [HYBRIDS-1:0]            own_select, left_select, right_select;
+  logic [HYBRIDS-1:0]            own_select;
+  logic [SECTORS-1:0][3:0]       layer_select;
 
   for (genvar h = 0; h < HYBRIDS; h++) begin : hybrid
     localparam int SECTOR = h / LAYERS;
 
-    // Copies sent left are read by the merger of sector s - 1, copies sent right by s + 1.
     assign own_pair[h]   = source_pair[SECTOR];
-    assign left_pair[h]  = source_pair[(SECTOR + SECTORS - 1) % SECTORS];
-    assign right_pair[h] = source_pair[(SECTOR + 1) % SECTORS];
-    assign own_select[h]   = source_select[SECTOR][3 * (h % LAYERS) + 1];
-    assign left_select[h]  = source_select[(SECTOR + SECTORS - 1) % SECTORS][3 * (h % LAYERS) + 2];
-    assign right_select[h] = source_select[(SECTOR + 1) % SECTORS][3 * (h % LAYERS)];
+    assign own_select[h] = layer_select[SECTOR][h % LAYERS];
 
     hybrid_path hybrid_path (
       .clk               (clk),
@@ -164,21 +162,17 @@ module sector_path
       .present           (present[h]),
       .present_invalid   (present_invalid[h]),
       .present_truncated (present_truncated[h]),
+      .head_index        (head_index[h]),
       .own_count         (own_count[h]),
-      .own_base          (own_base[h]),
       .own_pair          (own_pair[h]),
       .own_select        (own_select[h]),
       .own_data          (own_data[h]),
       .left_count        (left_count[h]),
-      .left_base         (left_base[h]),
-      .left_pair         (left_pair[h]),
-      .left_select       (left_select[h]),
-      .left_data         (left_data[h]),
       .right_count       (right_count[h]),
-      .right_base        (right_base[h]),
-      .right_pair        (right_pair[h]),
-      .right_select      (right_select[h]),
-      .right_data        (right_data[h])
+      .copy_left         (copy_left[h]),
+      .copy_right        (copy_right[h]),
+      .copy_address      (copy_address[h]),
+      .copy_record       (copy_record[h])
     );
   end
 
@@ -206,38 +200,54 @@ module sector_path
     localparam int RIGHT = (s + 1) % SECTORS;
 
     logic [11:0][4:0]       source_count;
-    logic [11:0][8:0]       source_base;
-    logic [11:0][1:0][14:0] source_data;
+    logic [11:0][3:0]       source_index;
+    logic [3:0][1:0][14:0]  layer_data;
+    logic [3:0]             from_left_write, from_right_write;
+    logic [3:0][7:0]        from_left_address, from_right_address;
+    logic [3:0][11:0]       from_left_record, from_right_record;
 
+    // Copies sent right by the left neighbour arrive with origin left, those sent left by the
+    // right neighbour with origin right.
     for (genvar l = 0; l < LAYERS; l++) begin : layer
       assign source_count[3 * l]       = right_count[LAYERS * LEFT + l];
-      assign source_base[3 * l]        = right_base[LAYERS * LEFT + l];
-      assign source_data[3 * l]        = right_data[LAYERS * LEFT + l];
+      assign source_index[3 * l]       = head_index[LAYERS * LEFT + l];
       assign source_count[3 * l + 1]   = own_count[LAYERS * s + l];
-      assign source_base[3 * l + 1]    = own_base[LAYERS * s + l];
-      assign source_data[3 * l + 1]    = own_data[LAYERS * s + l];
+      assign source_index[3 * l + 1]   = head_index[LAYERS * s + l];
       assign source_count[3 * l + 2]   = left_count[LAYERS * RIGHT + l];
-      assign source_base[3 * l + 2]    = left_base[LAYERS * RIGHT + l];
-      assign source_data[3 * l + 2]    = left_data[LAYERS * RIGHT + l];
+      assign source_index[3 * l + 2]   = head_index[LAYERS * RIGHT + l];
+      assign layer_data[l]             = own_data[LAYERS * s + l];
+
+      assign from_left_write[l]    = copy_right[LAYERS * LEFT + l];
+      assign from_left_address[l]  = copy_address[LAYERS * LEFT + l];
+      assign from_left_record[l]   = copy_record[LAYERS * LEFT + l];
+      assign from_right_write[l]   = copy_left[LAYERS * RIGHT + l];
+      assign from_right_address[l] = copy_address[LAYERS * RIGHT + l];
+      assign from_right_record[l]  = copy_record[LAYERS * RIGHT + l];
     end
 
     merger merger (
-      .clk           (clk),
-      .rst           (rst),
-      .close         (close),
-      .close_frame   (close_frame),
-      .settled       (all_settled),
-      .layer_present (present[LAYERS * s +: LAYERS]),
-      .frame_flags   (frame_flags),
-      .source_count  (source_count),
-      .source_base   (source_base),
-      .source_pair   (source_pair[s]),
-      .source_select (source_select[s]),
-      .source_data   (source_data),
-      .frame_valid   (frame_valid[s]),
-      .frame_ready   (frame_ready[s]),
-      .frame_data    (frame_data[s]),
-      .frame_space   (frame_space[s])
+      .clk                (clk),
+      .rst                (rst),
+      .close              (close),
+      .close_frame        (close_frame),
+      .settled            (all_settled),
+      .layer_present      (present[LAYERS * s +: LAYERS]),
+      .frame_flags        (frame_flags),
+      .source_count       (source_count),
+      .source_index       (source_index),
+      .source_pair        (source_pair[s]),
+      .own_select         (layer_select[s]),
+      .own_data           (layer_data),
+      .from_left_write    (from_left_write),
+      .from_left_address  (from_left_address),
+      .from_left_record   (from_left_record),
+      .from_right_write   (from_right_write),
+      .from_right_address (from_right_address),
+      .from_right_record  (from_right_record),
+      .frame_valid        (frame_valid[s]),
+      .frame_ready        (frame_ready[s]),
+      .frame_data         (frame_data[s]),
+      .frame_space        (frame_space[s])
     );
   end
 

@@ -179,3 +179,102 @@ seen.
 - A merger that is still busy at the next close misses that close. We estimate the worst
   case (four layers of 63 records and twelve source loads) at about 175 cycles against 200,
   but no test measures it.
+
+## Sector path area (copy stores and frame blocks)
+
+The full design sat at 91 % of the logic cells, and the sector path was its largest unit at
+31,456 TRELLIS_COMB out of context. Counting the packed cells per unit showed where they went.
+A TRELLIS_DPR16X4 takes six logic cells (four LUTs in RAM mode and two for the write port), so
+the two 64-entry copy FIFOs of every router cost about 150 cells with their read selects. Yosys
+also puts address compare and bypass logic on a block RAM read port that can meet a write to
+the same word, about 37 LUTs and 42 flip-flops on the own FIFO of every router. Every carry
+chain whose carry leaves the chain costs an extra CCU2C in nextpnr, which makes the pointer
+arithmetic and the space checks of the routers dear.
+
+We made these changes:
+
+- Copy stores. The copies go into one DP16KD per sector layer, held by the merger that reads
+  them, with the copies from the left neighbour in its lower half. The two routers that write
+  a store share its write port by cycle, copies sent right in even cycles and copies sent left
+  in odd ones. A router keeps a copy in a write register until its cycle and a second copy in a
+  hold register behind it. Copies come at most every second cycle, since a hit needs a strip
+  and a pulse-height character, except for the piece that the end of frame closes right after a
+  hit. A simulation assertion flags an overflow of the two registers, and it fires when the
+  write cycle of left copies is planted wrong.
+- Frame blocks. Every frame owns the block of its count entry, 32 records in the own RAM and
+  16 per direction in the copy stores. The read and write pointers of the own and copy FIFOs,
+  their adders and their space checks are gone, and a router reports one 4-bit head index in
+  place of three 9-bit bases. Only the count FIFO (16 frames) can refuse a frame now.
+- No collision logic. A block is read only after its frame has ended and written again only
+  after its count entry has left, so no read meets a write to its word. The own RAM and the
+  copy stores carry `no_rw_check`, and yosys leaves the bypass out.
+- Read gating. The block RAM output register is cleared unless the source is selected, using
+  the synchronous reset of the DP16KD, so the gating LUTs in front of the merger OR go.
+- Lost-sync counters. One incrementer serves all 24 hybrids and walks them one per cycle after
+  a close, so a count moves up to 24 cycles after the close instead of one.
+
+One behaviour changes. The old router also refused a frame when 48 of its 64 copy FIFO entries
+were in use (three frames of 16 copies), which the model never does. A frame is now refused
+only when 16 frames are held. No test reaches either limit, and the outputs of all runs below
+are unchanged.
+
+| Unit | Count | LUT4, CCU2C, DPR16X4 before | after | Logic cells each before | after | Total before | Total after |
+|---|---|---|---|---|---|---|---|
+| clusterer | 24 | 210, 41, 2 | 210, 41, 2 | 342 | 342 | 8,208 | 8,208 |
+| router | 24 | 217, 74, 30 | 151, 30, 6 | 623 | 285 | 14,952 | 6,840 |
+| merger with copy stores | 6 | 598, 42, 0 | 601, 42, 0 | 732 | 735 | 4,392 | 4,410 |
+| frame timer and monitor | 1 | 2,655, 543, 12 | 2,739, 451, 12 | 4,343 | 4,151 | 4,343 | 4,151 |
+| sum | | | | | | 31,895 | 23,609 |
+
+LUT4, CCU2C and DPR16X4 are from `make sector-stat`. Logic cells are TRELLIS_COMB after
+packing each unit alone in nextpnr (`--pack-only`). Routers and mergers together drop from
+19,344 to 11,250 cells.
+
+The whole path (`make sector-ooc-sector_path` with the placer and seed given), and the end of
+the log of the first run after the change:
+
+| Run | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D | Fmax (MHz) |
+|---|---|---|---|---|---|
+| before, static placer, seed 1 | 31,456 | 19,524 | 48 | 24 | 119.6 |
+| after, static placer, seed 1 | 23,382 | 16,044 | 72 | 24 | 104.7 |
+| after, static placer, seed 2 | 23,382 | 16,044 | 72 | 24 | 124.9 |
+| after, HeAP, seed 1 | 23,382 | 16,044 | 72 | 24 | 122.9 |
+
+```
+Info:               DP16KD:      72/    208    34%
+Info:           TRELLIS_FF:   16044/  83640    19%
+Info:         TRELLIS_COMB:   23382/  83640    27%
+Info:         TRELLIS_RAMW:     204/  10455     1%
+ERROR: Max frequency for clock 'clk': 104.74 MHz (FAIL at 133.00 MHz)
+```
+
+The sector path lost 8,074 logic cells and 3,480 flip-flops for 24 block RAMs. The worst path
+of the routed result lies inside the frame timer, which this work left alone apart from the
+lost-sync counters. It runs from the round accumulation of the agreement scan (the number
+compare and tie decision on `stage_c_number`) to `group_age`, with one hop of 3.4 ns between
+columns 113 and 46, so the placer spread the timer over half the die. Before this work the same
+placer and seed gave 119.6 MHz, with the worst path inside one clusterer whose cells lay between
+columns 29 and 83. Both are placement spread rather than logic depth, which a floorplan of the
+timer and the hybrids should address. The same netlist reached 124.9 MHz with seed 2 (worst
+path in a merger, layer counts to frame length) and 122.9 MHz with HeAP (worst path in the
+timer, close target to the close register). No run meets 133 MHz.
+
+Every change was followed by the 18 model cases (sector frames word for word with
+`model.pipeline.run`), and the final RTL also passed the frame timer testbench at SKEW 0, 60,
+99, 100, 101, 200 and 255 and a comparison with the previous RTL in 80 random runs of 50 frames
+(40 as before, 20 with a jump of all links to a new number, 20 with headers spread over 150
+cycles). Sector words, closes, cuts, loads, close outcomes and the final lost-sync counts
+agree. A planted wrong write cycle makes that comparison fail in all three runs tried. `make
+unit-sector` passes 1,231 checks and fails the listed case "fallback tie never loads" as
+before.
+
+Not checked:
+
+- The frame timer is still 4,151 cells against the 1,200 estimated for the majority check and
+  monitor. Its parallel compares of the slot number (about 500 cells), the scan compares (about
+  1,000) and the scan selects (about 500) remain. Cutting them needs a different agreement scan
+  and is not done.
+- The copy write registers rely on the hit rate of the frame checker. A source that gave hits
+  in consecutive cycles could overflow them, which only the assertion in simulation would show.
+- The static placer with seed 1 gave 104.7 MHz. Hold and the hybrid path alone were not run
+  again.
