@@ -261,6 +261,12 @@ that the number is the smallest value not below the last slot number the timer
 held before its reset, which is kept in a register that only the board reset
 clears.
 
+A router holds at most 16 frames. A frame that arrives while it holds 15 makes
+its hybrid missing (lost lock). The frame checker never reports hits in two
+consecutive cycles, because a hit needs a strip and a pulse-height character,
+and the copy stores rely on that rule. The lost-sync counts settle within 24
+cycles of a close.
+
 The present or missing decision for slot ``N`` is taken at its close from
 the frame checkers' events. The mergers start 16 cycles later, so that every
 router has reported its truncated and dropped counts. A frame that a router
