@@ -26,6 +26,7 @@ module tb_sram #(
   // SRAM clock, inputs and write data leave the FPGA together, so the model samples them on
   // the FPGA's edges, and only read data carry the whole path: both pads and both traces.
   // They are valid from VALID_PS after the edge that ends their cycle until HOLD_PS after it.
+  // oe_n acts on DQ without a clock, so its effect on the read data is delayed by the same path.
   localparam longint PATH_PS  = PAD_OUT_PS + 2 * TRACE_PS + PAD_IN_PS;
   localparam longint VALID_PS = PATH_PS + TCO_PS;
   localparam longint HOLD_PS  = PATH_PS + TOH_PS;
@@ -150,7 +151,10 @@ module tb_sram #(
 `else
   assign drive_value = (drive_state == DRIVE_VALID) ? drive_data : ~drive_data ^ 36'h5_A5A5_A5A5;
 `endif
-  assign driving = !oe_n && drive_state != DRIVE_OFF;
+  logic        oe_n_late;     // oe_n as seen in the read data
+
+  assign #(PATH_PS) oe_n_late = oe_n;
+  assign driving = !oe_n_late && drive_state != DRIVE_OFF;
   assign dq = driving ? drive_value : 36'bz;
 
   task automatic check_bus();

@@ -409,7 +409,10 @@ module tb_top;
     expected_groups = 0;
     checks_enabled = 1'b0;
     hold_in = 1'b0;
-    board_rst_n = 1'b0;
+    // Every variable starts at zero in Verilator, so the board reset is given an edge to reach
+    // the asynchronous presets.
+    board_rst_n = 1'b1;
+    fork #1 board_rst_n = 1'b0; join_none
 
     if (!$value$plusargs("case=%s", case_directory)) case_directory = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
