@@ -62,18 +62,21 @@ def case_pulled_cable():
 
 
 def case_settings_change():
+    # The register bus takes about 11 us per write, so the writes start in the idle periods
+    # before frame 0 and the commit names a frame after the last of them.
     first = 0x0050
-    links = generated_links(105, AVERAGE, first, 24)
-    writes = [(8, ADDRESS_CLUSTER_MAX, 8), (8, ADDRESS_BAND, 1024)]
+    links = generated_links(105, AVERAGE, first, 48)
+    writes = [(-28, ADDRESS_CLUSTER_MAX, 8), (-28, ADDRESS_BAND, 1024)]
     for bin_index in range(3, 6):
-        writes.append((8, ADDRESS_ROUTE + 16 * 5 + bin_index, 0b110))
+        writes.append((-28, ADDRESS_ROUTE + 16 * 5 + bin_index, 0b110))
     for layer in range(4):
-        writes.append((8, ADDRESS_ROUTE + 16 * (8 + layer) + 11, 0b011))
-    writes += [(8, ADDRESS_MATCH + 0, 80), (8, ADDRESS_MATCH + 1, 320), (8, ADDRESS_MATCH + 2, 32)]
-    writes.append((9, ADDRESS_COMMIT, first + 14))
-    notes = ("Staged writes in period 8 and a commit in period 9 for frame {:#x} (period 14): "
+        writes.append((-28, ADDRESS_ROUTE + 16 * (8 + layer) + 11, 0b011))
+    writes += [(-28, ADDRESS_MATCH + 0, 80), (-28, ADDRESS_MATCH + 1, 320),
+               (-28, ADDRESS_MATCH + 2, 32)]
+    writes.append((-28, ADDRESS_COMMIT, first + 40))
+    notes = ("Staged writes and a commit for frame {:#x} (period 40), written before frame 0: "
              "cluster maximum 8, band 1024, hybrid 5 bins 3 to 5 not stored, sector 2 sends no "
-             "right copies from bin 11, windows 80, 320 and 32.").format(first + 14)
+             "right copies from bin 11, windows 80, 320 and 32.").format(first + 40)
     return links, writes, notes
 
 
@@ -124,7 +127,7 @@ def case_dr1_edges():
     for index, period in enumerate(hits):
         links.append([encode_frame(hybrid, first + index, sorted(period.get(hybrid, [])))
                       for hybrid in range(HYBRIDS)])
-    writes = [(1, ADDRESS_BAND, 2047), (2, ADDRESS_COMMIT, first + 5)]
+    writes = [(-25, ADDRESS_BAND, 2047), (-25, ADDRESS_COMMIT, first + 5)]
     notes = ("Hand-placed clusters: negative pulse heights at both hybrid ends, zero-sum runs, "
              "chip-edge stitching, six-strip pieces, the cluster maximum, copies from the far end "
              "of a 2047 band (from frame {:#x}) and the copy limit, and tracks in the band, "
