@@ -21,6 +21,7 @@ tbtop-build: $(TBTOP_DIR)/verilator/tb_top
 
 $(TBTOP_DIR)/verilator/tb_top: $(TBTOP_FILES) $(TBTOP_DUT) mk/tbtop.mk
 	@test -n "$(strip $(TBTOP_DUT))" || { echo "tbtop: no design files (rtl/files.f)"; exit 1; }
+	mkdir -p $(TBTOP_DIR)/verilator
 	verilator --binary --timing --no-sched-zero-delay -O2 --top-module tb_top --timescale 1ps/1ps \
 	  -Wall $(TBTOP_WAIVERS) $(TBTOP_DEFINES) -Irtl/common \
 	  --Mdir $(TBTOP_DIR)/verilator -o tb_top --build-jobs 2 \
