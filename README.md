@@ -10,14 +10,14 @@ end-of-frame word per sector and frame leave on 12 LVDS lanes with a forwarded c
 
 | Document | Content |
 |---|---|
-| `doc/specification.rst` | formats, rules, settings, resets and register map |
+| `doc/specification.rst` | formats, rules, settings, resets, register map and queue protocol |
 | `doc/interface.rst` | what is seen at every port and register, timing budgets |
 | `doc/pins.rst` | the frozen pin and bank plan |
 | `doc/clocks.rst` | PLLs, clock domains, crossings and resets |
 | `doc/budgets.rst` | every rate and latency budget, derived and checked by the model |
 | `doc/queue_protocol.rst` | the SRAM queue protocol and its Murphi models |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
-| `runs/` | records of the runs that decided something |
+| `runs/` | records of the runs that decided something, failed ones too |
 
 ## Layout
 
@@ -29,7 +29,7 @@ end-of-frame word per sector and frame leave on 12 LVDS lanes with a forwarded c
 | `tb/` | top-level testbench, unit testbenches, I/O primitive models |
 | `formal/murphi/` | Murphi models of the queue protocol |
 | `tests/cases/` | test inputs generated here (each file says so), pin-check cases |
-| `scripts/` | pin check, flow stages, reports, planted faults |
+| `scripts/` | pin check, flow stages, reports, planted faults, CI runner |
 
 ## Running
 
@@ -38,27 +38,69 @@ The test command is
     make ci
 
 It lints the RTL, runs the model's unit tests, the pin checks, the unit testbenches and the
-top-level testbench, synthesises the whole design with `synth_ecp5`, packs it with
-nextpnr-ecp5 and checks that the planted faults of `tests/mutations.csv` are caught. Listed known
-misses (`tests/known_misses.txt`) are run and reported but do not fail it.
-
-Other targets:
+top-level testbench, synthesises the whole design with `synth_ecp5`, packs it with nextpnr-ecp5
+and checks that the planted faults of `tests/mutations.csv` are caught. Targets listed in
+`tests/known_misses.txt` are run and reported as misses with their reason; every other failure
+fails the run. `.ci/run` installs what is missing and calls `make ci`.
 
 | Target | Runs |
 |---|---|
 | `make model` | the Murphi models (needs the Debian package `rumur`), outside CI |
 | `make model-figures` | the model's rate, latency and efficiency figures |
-| `make release` | every full-size result from committed files: place and route on four seeds, reports, picture, bitstream, full-length runs |
+| `make synth`, `make pnr SEED=n` | synthesis and place and route of the whole device |
+| `make release` | every full-size result from committed files: CI, model figures, Murphi, place and route on four seeds, timing, crossing and picture reports, bitstream, line coverage, netlist smoke test, four-state run |
+| `make <unit>-ooc` | out-of-context timing of one unit (`link`, `sector`, `match`, `buffer`, `control`) |
 
-Tools: yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog, Python 3.11
-with pytest. `.ci/run` installs what is missing and calls `make ci`.
-
-`build/` holds every output and is never committed.
+Tools: yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus
+Verilog 13, Python 3.11 with pytest, and rumur for `make model`. `build/` holds every output and
+is never committed.
 
 ## Status
 
-To be completed with the figures of the first full place and route.
+Figures are from the commit that adds this README unless a run record names another.
+
+Met:
+
+- Pin plan for every port, checked against the Trellis database, with bad-constraint cases
+  (`make pins-check pins-test pins-smoke`).
+- The full-width top level (24 receivers, 24 clusterers, sector path, two buffer managers with
+  full-size queues, six matchers, framer, register bus, every crossing) matches the model word
+  for word in all six model cases (basic, DR-1 edges, lost links, pulled cable, full load,
+  settings change) in Verilator with serial links, SRAM models and the lane receiver. A soft
+  reset of wclk_r, sclk or mclk alone in mid-traffic keeps every frame number once per sector,
+  with flagged words where data were lost.
+- Bit-exact model: matcher loop 83.0 cycles per sector frame at 1.5 times the average against
+  180, 212.3 at full link load against 320, last frame of a 10 ms full-load burst 4.14 ms
+  against 12 ms, latency at the average 4.8 µs against 100 µs, output fill 0.669 at the average
+  (`runs/model-figures.md`).
+- Queue protocol model-checked in Murphi, 3.4 M and 10.9 M states, eleven planted bugs caught
+  (`runs/murphi.md`).
+- Unit testbenches written from the specification pass for the centroid, clusterer, frame
+  checker, receiver, matcher, buffer manager, framer, register bus and crossing library.
+- Out of context, a third above the clock: link receiver 162 to 164 MHz, matcher 136 to 142 MHz,
+  buffer manager 168 to 183 MHz, framer 135 and 144 MHz (`runs/ooc-*.md`).
+- Planted faults in `tests/mutations.csv` (a centroid constant, a frame-checker condition and a
+  link I/O standard) are each caught in CI.
+
+Open (see Known issues): the whole device has not routed, so no clock is shown met, and a wclk
+reset in mid-traffic stops the output.
 
 ## Known issues
 
-To be completed.
+| Item | Reason |
+|---|---|
+| Whole device not routed, no clock met | Runs 1 and 2 at 90 and 91 % of the 83,640 logic cells did not route; the best placement estimates were wclk 65.5, wclk_r 99.1, sclk 75.6 and mclk 74.0 MHz (`runs/pnr-full.md`). After the sector path's area cut the design packs to 68,753 cells (82 %); that run had not finished. No timing, hold, crossing report, placement picture or bitstream exists yet. |
+| Area above the plan | 68,753 logic cells against the requirements' estimate of 51,400. Sector path about 23,400 out of context against about 20,400 for the same units, receivers about 14,100 against 13,200, framer about 5,000 against 2,500, buffer managers about 6,100 against 3,000, frame timer about 4,150 against 1,200. |
+| Sector path out of context 105 to 125 MHz against 133 MHz | Worst paths come from the spread of the frame timer and the 24 hybrid paths (`runs/ooc-cluster.md`). |
+| wclk soft reset in mid-traffic stops the output | 68 of 138 sector frames arrive, then nothing (`tbtop-reset-wclk`, listed in `tests/known_misses.txt`). Cause not yet traced. |
+| Timer tie rule | Two equal groups of different frame numbers still load the timer as their last headers expire (`unit-sector`, listed). |
+| rclk reset alone and hold beyond the queue fill not run at top level | The testbench has no rclk reset or long-hold case in CI yet. |
+| SRAM sustained budget | 88.63 M accesses per second per device at full load if reads ran at the write rate, against 87.5 M. The output limits reads to 75.7 M in operation. |
+| Full-length runs, coverage, netlist smoke test, four-state run | Targets exist in `make release` but have not been run. |
+| Matcher late flag | The matchers have no late output, so the commit's late bit never comes from them. |
+| Hold timing | nextpnr-ecp5 does not analyse hold. `scripts/timing_report.py` computes it from the routed delays and the Trellis database, and has only been run on a test design. |
+| Out-of-context hold and port timing | Not analysed for any unit. |
+| Rule-1 timer load can be missed | If a group's header phases spread over nearly 200 cycles, only the 2 ms fallback loads the timer. |
+| Merger deadline | A merger still busy at the next close misses that close without a flag; the worst case is estimated at 175 of 200 cycles and not measured. |
+| Stray SRAM access at start-up | The SRAM pin registers start at zero before sclk runs, so ce_n, adsc_n and gw_n are low for a moment and address 0 can be accessed once. Address 0 is written before it is read. |
+| Frame-number wrap in the framer at top level | The 32-bit gap rule is checked by the model test only; no RTL test drives a gap beyond 65,536 frames. |
