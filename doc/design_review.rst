@@ -75,8 +75,8 @@ First review
      - high
      - Overflow runs written as one record, expanded by the framer into one
        flagged end-of-frame word per frame.
-     - Murphi queue models (``make model``), buffer manager unit testbench,
-       top-level hold test with a reduced queue: open.
+     - Murphi queue models (``make model``), buffer manager unit testbench.
+       Top-level hold beyond the queue fill: open.
    * - DR-8
      - A routing table written in mid-frame gives one frame's copies two
        tables, and matchers thousands of frames behind use new windows.
@@ -90,14 +90,16 @@ First review
      - high
      - Reset request and acknowledge per crossing FIFO, the reader discards
        to the next frame start, the framer reports every skipped frame.
-     - CDC unit testbench, Murphi reset rules, top-level reset of each domain
-       in mid-traffic: open.
+     - CDC unit testbench, Murphi reset rules, top-level soft reset of
+       wclk_r, sclk and mclk in mid-traffic (``tbtop-reset-*``). wclk reset
+       stops the output and rclk alone is not run: open.
    * - DR-10
      - One PLL cannot drive both edge clocks.
      - medium
      - Four PLLs, one edge clock and CLKDIVF per side, a per-link FIFO from
        wclk_r.
-     - Full place and route (``runs/``), clock plan in ``doc/clocks.rst``.
+     - Placement of the four PLLs on their corners (``runs/pnr-full.md``),
+       clock plan in ``doc/clocks.rst``. Routed clock report: open.
    * - DR-11
      - The SVT layout leaves 62 characters and 31 pairs, at most 11
        clusters, not the 34 pairs assumed.
@@ -146,14 +148,16 @@ Second review
      - high
      - Expected frame number and sector kept in registers cleared only by
        the board reset.
-     - Output framer unit testbench, top-level wclk reset: open.
+     - Output framer unit testbench. Top-level wclk reset: open, the output
+       stops.
    * - R2-5
      - An outage longer than 131 ms wraps the 16-bit frame number, so 65,536
        frames get no end-of-frame word.
      - medium
      - 32-bit frame numbers inside the board, split over the SRAM header and
        trailer.
-     - Output framer unit testbench with a gap beyond 65,536 frames.
+     - Model test ``test_gap_longer_than_the_frame_number_wrap``. RTL test
+       of such a gap: open.
    * - R2-6
      - Overflow runs store only a count, so lost-lock flags and missing
        masks of the overflowed frames are lost.
@@ -180,7 +184,7 @@ Found while writing the specification
        cannot come from the same pins.
      - medium
      - The ULC PLL sends a 40 MHz copy (CLKOS2) to the other three PLLs.
-     - Place and route of the clock tree (``runs/``).
+     - Placement of the four PLLs (``runs/pnr-full.md``); routing open.
    * - S-2
      - Six clusters per hybrid plus a tracklet per track fills the output to
        0.78 at the average, against the requirements' two thirds.
