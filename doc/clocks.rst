@@ -24,7 +24,7 @@ LRC  ref copy   750 MHz   8, 25      6, 6         sclk 125 MHz, sclk_shift
 LLC  ref copy   720 MHz   4, 9       8            mclk 90 MHz
 ===  =========  ========  =========  ===========  ==============================
 
-sclk_shift trails sclk by two VCO periods (2.67 ns). It only captures SRAM
+sclk_shift trails sclk by three VCO periods (4.0 ns). It only captures SRAM
 read data, and its phase is part of the SRAM interface budget.
 
 Each edge clock passes an ECLKSYNCB and feeds the IDDRX2F and ODDRX2F of its

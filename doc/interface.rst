@@ -147,8 +147,8 @@ must cut sector frames at end-of-frame words and never at period
 boundaries. After the board reset no word leaves until every sector has
 delivered a frame end (specification, section Order).
 
-As built, the framer hands at most one word per wclk cycle to the lanes, so
-two consecutive periods carry at most five words (see Open points).
+As built, the framer hands up to two words per wclk cycle to the lanes, so
+every character period with words waiting carries three words.
 
 .. list-table:: Output lane budget
    :header-rows: 1
@@ -283,12 +283,12 @@ figures and these assumed FPGA figures:
    * - data move from sclk_shift to sclk
      - 5.33 ns path
 
-The data window is 5.9 ns wide whatever the FPGA delays, and the 2.67 ns
-shift centres it when ``t_out + t_in`` is 3.4 ns. With the assumed 5.0 ns
-the capture sits early. The LRC PLL can move CLKOS in steps of one VCO
-period (1.333 ns), and three periods (4.0 ns) would give margins of 2.5 ns and
-3.0 ns. The phase must be set from the routed ``t_out`` and ``t_in``, and
-``t_out + t_in`` must stay between 0.7 ns and 6.2 ns for the present phase.
+The data window is 5.9 ns wide whatever the FPGA delays. As built, the
+capture edge trails sclk by three VCO periods (4.0 ns), which takes the word
+1.3 to 7.2 ns after the sclk edge that ends its cycle at the assumed 4.5 ns
+clock to pad and 0.5 ns pad to register, with setup 2.5 ns and hold 2.0 ns.
+That phase works while clock to pad plus pad to register stays between 2.5
+and 7.0 ns, and it must be checked against the routed delays.
 
 .. list-table:: SRAM inputs (address, control and write data) at the SRAM
    :header-rows: 1
@@ -470,7 +470,8 @@ sets the delays below.
      - rclk reset, 0
      - reads ``[3:0]`` as written. Each bit set holds its domain in reset
        from the write on, and a domain leaves reset three edges of its own
-       clock after its bit clears. ``[4]`` reads 0 (see Open points).
+       clock after its bit clears. Writing 1 to ``[4]`` resets rclk for 16
+       cycles, and ``[4]`` reads 0.
    * - FRAME
      - wclk
      - wclk reset, 0
@@ -816,49 +817,28 @@ meets it less well than it should.
 
    * - Place
      - Difference
-   * - ``register_bus.sv`` line 184, ``clock_reset.sv`` line 114
-     - SOFT_RESET bit 4 is not implemented, so rclk cannot be reset alone
-       and its reset cannot be tested alone.
-   * - ``spi_slave.sv`` lines 35 and 52
-     - after an rclk reset the slave takes the rest of a transaction under
-       way as a new one, which can write an arbitrary register. It must
-       wait until it has seen ``spi_cs_n`` high.
-   * - ``barwing_top.sv`` lines 332 and 339
-     - the lane and forwarded-clock ODDRX2F are reset by the wclk reset.
-       The lanes then stop for the reset, and words already handed to them,
-       end-of-frame words included, are lost without a report.
-   * - ``barwing_top.sv`` line 358
+   * - ``barwing_top.sv``, ``tracklet_matcher.sv``
      - the matchers never report a late switch (``mclk_unit_late`` is tied
        to 0), so STATUS ``[3]`` misses their late commits.
-   * - ``register_bus.sv`` lines 193 to 199
-     - a STATUS_CLEAR landing in the cycle of a late done clears the late
-       bit, so that late commit is never reported.
-   * - ``lane_striper.sv`` lines 45 to 53, ``output_framer.sv`` line 95
-     - the lanes take at most one word per wclk cycle, 2.5 words per period
-       on average, at most 200 words per frame against the 239 of the
-       output budget. At full link load the output then clears at most
-       0.59 of the frames, so a 10 ms burst waits about 7 ms instead of
-       4.1 ms, and at one and a half times the average load (214 words)
-       the backlog grows without bound.
-   * - ``barwing_top.sv`` line 279, ``tracklet_matcher.sv`` lines 120 to 133
-     - the matchers do not see the flush of their read FIFOs. After an sclk
-       reset in mid-frame, a matcher that has shortened the cut frame
-       accepts only a trailer and so waits for ever on the next header, and
-       the in-order framer then stops all output. This is found by reading
-       and has not been simulated.
-   * - ``barwing_top.sv`` lines 226, 237 and 250
-     - the buffer managers and SRAM pad logic are not in the tree, so the
-       SRAM rows above are unverified. The SRAM clock rises with sclk, so
-       the pad logic must launch outputs half a period later.
-   * - ``spy_control.sv`` lines 41 to 82
+   * - ``spy_control.sv``
      - freeze now and release in one write have two possible outcomes,
        accepted above as free. A rule that release wins would be simpler to
        verify.
-   * - ``framer_sector.sv`` lines 103 to 110
-     - after a flush caused by an mclk reset the framer discards up to and
-       including the next status entry, so the first whole frame of the
-       restarted matcher is lost as well. It is reported as skipped, so no
-       frame goes unreported.
-   * - ``register_bus.sv`` lines 247 to 251
+   * - ``register_bus.sv``
      - FRAME, STATUS ``[0]`` and LINK_STATUS show their last values while
        wclk is in reset, so software cannot see the reset there.
+   * - top level, wclk reset
+     - a soft reset of wclk in mid-traffic stops the output in the
+       top-level testbench (68 of 138 sector frames arrive). The cause is
+       not yet traced.
+   * - ``sram_phy.sv``
+     - the pin registers start at zero before sclk runs, so ce_n, adsc_n and
+       gw_n are low for a moment at start-up and address 0 can be accessed
+       once.
+
+The following were open in an earlier revision and are now built as
+required: SOFT_RESET bit 4, the SPI slave waiting for ``spi_cs_n`` high after
+an rclk reset, set-wins sticky bits, lanes that keep running through a wclk
+reset, three words in every character period, matchers that drop a cut frame
+after a flush, and the SRAM pad logic (outputs launched on the falling edge
+of sclk, capture three VCO periods after sclk).
