@@ -57,7 +57,9 @@ is never committed.
 
 ## Status
 
-Figures are from the commit that adds this README unless a run record names another.
+Model figures are from commit 0ec0311 (`runs/model-figures.md`). Top-level simulation results are
+from commit 280edaf, and each out-of-context and place-and-route figure names its run record in
+`runs/`.
 
 Met:
 

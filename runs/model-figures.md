@@ -1,6 +1,6 @@
 # Model figures
 
-Model commit: the commit that adds this record (the model and its settings are unchanged in it).
+Model commit: 0ec0311 (the model, its settings and its cost function are unchanged since).
 Command: `make model-figures` (`python3 -m model.figures --output build/model/figures.txt`),
 Python 3.11.7, about 1.5 minutes on one core.
 
