@@ -13,7 +13,7 @@ tbtop-case-%:
 	$(MAKE) tbtop-run CASE=$*
 
 tbtop-reset-%:
-	$(MAKE) tbtop-run CASE=basic TBTOP_ARGS='+soft_reset=$*@100:4'
+	$(MAKE) tbtop-run CASE=resets TBTOP_ARGS='+soft_reset=$*@95:4'
 
 mutants:
 	$(PYTHON) scripts/mutate.py run --build $(BUILD)

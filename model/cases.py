@@ -29,6 +29,12 @@ def case_basic():
     return links, [], "Average load, frame numbers cross the 16-bit wrap."
 
 
+def case_resets():
+    # Long enough that a link realigned after a wclk reset (up to 50 us) still sees frames.
+    links = generated_links(107, AVERAGE, 0x0100, 60)
+    return links, [], "Average load for the one-domain reset runs."
+
+
 def case_lost_links():
     first = 0x0400
     links = generated_links(102, AVERAGE, first, 24)
@@ -142,6 +148,7 @@ CASES = {
     "full_load": case_full_load,
     "settings_change": case_settings_change,
     "pulled_cable": case_pulled_cable,
+    "resets": case_resets,
 }
 
 
