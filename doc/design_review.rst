@@ -91,8 +91,8 @@ First review
      - Reset request and acknowledge per crossing FIFO, the reader discards
        to the next frame start, the framer reports every skipped frame.
      - CDC unit testbench, Murphi reset rules, top-level soft reset of
-       wclk_r, sclk and mclk in mid-traffic (``tbtop-reset-*``). wclk reset
-       stops the output and rclk alone is not run: open.
+       wclk, wclk_r, sclk and mclk in mid-traffic (``tbtop-reset-*``, case
+       ``resets``). rclk alone is not run: open.
    * - DR-10
      - One PLL cannot drive both edge clocks.
      - medium
@@ -148,8 +148,8 @@ Second review
      - high
      - Expected frame number and sector kept in registers cleared only by
        the board reset.
-     - Output framer unit testbench. Top-level wclk reset: open, the output
-       stops.
+     - Output framer unit testbench, top-level wclk reset in mid-traffic
+       (``tbtop-reset-wclk``).
    * - R2-5
      - An outage longer than 131 ms wraps the 16-bit frame number, so 65,536
        frames get no end-of-frame word.

@@ -827,10 +827,10 @@ meets it less well than it should.
    * - ``register_bus.sv``
      - FRAME, STATUS ``[0]`` and LINK_STATUS show their last values while
        wclk is in reset, so software cannot see the reset there.
-   * - top level, wclk reset
-     - a soft reset of wclk in mid-traffic stops the output in the
-       top-level testbench (68 of 138 sector frames arrive). The cause is
-       not yet traced.
+   * - ``sram_phy.sv``, sclk reset
+     - an sclk reset can cut an SRAM access under way, so the SRAM sees oe_n
+       rise while read data are due. No frame is lost beyond those the reset
+       loses anyway.
    * - ``sram_phy.sv``
      - the pin registers start at zero before sclk runs, so ce_n, adsc_n and
        gw_n are low for a moment at start-up and address 0 can be accessed

@@ -58,7 +58,7 @@ is never committed.
 ## Status
 
 Model figures are from commit 0ec0311 (`runs/model-figures.md`). Top-level simulation results are
-from commit 280edaf, and each out-of-context and place-and-route figure names its run record in
+from the commit that adds the `resets` case, and each out-of-context and place-and-route figure names its run record in
 `runs/`.
 
 Met:
@@ -69,8 +69,8 @@ Met:
   full-size queues, six matchers, framer, register bus, every crossing) matches the model word
   for word in all six model cases (basic, DR-1 edges, lost links, pulled cable, full load,
   settings change) in Verilator with serial links, SRAM models and the lane receiver. A soft
-  reset of wclk_r, sclk or mclk alone in mid-traffic keeps every frame number once per sector,
-  with flagged words where data were lost.
+  reset of wclk, wclk_r, sclk or mclk alone in mid-traffic keeps every frame number once per
+  sector, with flagged words where data were lost (case `resets`).
 - Bit-exact model: matcher loop 83.0 cycles per sector frame at 1.5 times the average against
   180, 212.3 at full link load against 320, last frame of a 10 ms full-load burst 4.14 ms
   against 12 ms, latency at the average 4.8 µs against 100 µs, output fill 0.669 at the average
@@ -84,8 +84,7 @@ Met:
 - Planted faults in `tests/mutations.csv` (a centroid constant, a frame-checker condition and a
   link I/O standard) are each caught in CI.
 
-Open (see Known issues): the whole device has not routed, so no clock is shown met, and a wclk
-reset in mid-traffic stops the output.
+Open (see Known issues): the whole device has not routed, so no clock is shown met.
 
 ## Known issues
 
@@ -94,7 +93,7 @@ reset in mid-traffic stops the output.
 | Whole device not routed, no clock met | Runs 1 and 2 at 90 and 91 % of the 83,640 logic cells did not route; the best placement estimates were wclk 65.5, wclk_r 99.1, sclk 75.6 and mclk 74.0 MHz (`runs/pnr-full.md`). After the sector path's area cut the design packs to 68,753 cells (82 %); that run had not finished. No timing, hold, crossing report, placement picture or bitstream exists yet. |
 | Area above the plan | 68,753 logic cells against the requirements' estimate of 51,400. Sector path about 23,400 out of context against about 20,400 for the same units, receivers about 14,100 against 13,200, framer about 5,000 against 2,500, buffer managers about 6,100 against 3,000, frame timer about 4,150 against 1,200. |
 | Sector path out of context 105 to 125 MHz against 133 MHz | Worst paths come from the spread of the frame timer and the 24 hybrid paths (`runs/ooc-cluster.md`). |
-| wclk soft reset in mid-traffic stops the output | 68 of 138 sector frames arrive, then nothing (`tbtop-reset-wclk`, listed in `tests/known_misses.txt`). Cause not yet traced. |
+| sclk reset cuts an SRAM access | At the reset the SRAM model sees a read of an unwritten address and oe_n high while read data are due. Every frame is still accounted for (`tbtop-reset-sclk`, listed in `tests/known_misses.txt`). |
 | Timer tie rule | Two equal groups of different frame numbers still load the timer as their last headers expire (`unit-sector`, listed). |
 | rclk reset alone and hold beyond the queue fill not run at top level | The testbench has no rclk reset or long-hold case in CI yet. |
 | SRAM sustained budget | 88.63 M accesses per second per device at full load if reads ran at the write rate, against 87.5 M. The output limits reads to 75.7 M in operation. |
