@@ -76,3 +76,33 @@ sector path (about 31,400 cells against about 20,400 for the same units), the li
 (about 14,100 against 13,200), the framer (about 5,000 against 2,500) and the buffer managers
 (about 6,100 against 3,000). The next step is the structural cut of the sector path (copies in
 block RAM instead of 48 LUT-RAM FIFOs, a serial majority scan) and a floorplan by sector.
+
+## Run 3: after the sector path's area cut, routing not finished
+
+Netlist with the copy stores of the sector path in block RAM. Same flow as run 2.
+
+```
+Info:          DP16KD:     174/    208    83%
+Info:      TRELLIS_FF:   44098/  83640    52%
+Info:    TRELLIS_COMB:   68753/  83640    82%
+Info: SA placement time 611.53s
+Info: Max frequency for clock '$glbnet$wclk_r': 94.49 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock   '$glbnet$wclk': 55.58 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock   '$glbnet$mclk': 77.18 MHz (FAIL at 90.00 MHz)
+Info: Max frequency for clock   '$glbnet$rclk': 62.35 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock   '$glbnet$sclk': 64.70 MHz (FAIL at 125.00 MHz)
+Info:     iter=5 wires=1272107 overused=19705 overuse=20204 archfail=NA
+Info:     iter=7 wires=1286619 overused=16844 overuse=17232 archfail=NA
+```
+
+The design now packs to 82 % of the logic cells and placement refinement took 10 minutes
+instead of 19. The placer's estimates are no better than run 2 for wclk and sclk, so the long
+paths are not only a matter of fill. Routing was still resolving about 17,000 overused wires
+when the session stopped the run, so again nothing was routed and no figure of routed timing
+stands.
+
+What we take from the three runs: the out-of-context margins of every unit (a third above its
+clock) are consumed by the spread of a 69,000-cell design, and the placement estimate for wclk
+is about half its target. A floorplan that keeps each sector's receivers, clusterers and merger
+together on its side, the matchers along the multiplier rows as the plan asks, and a further
+area cut of the frame timer, framer and buffer managers are the next steps.
