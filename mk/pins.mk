@@ -11,7 +11,7 @@ test: pins-check pins-test pins-smoke
 
 $(PINS_OUT)/ports.json: $(PINS_RTL) $(wildcard rtl/files.f)
 	mkdir -p $(PINS_OUT)
-	yosys -q -l $(PINS_OUT)/ports.log -p "read_slang -v $(PINS_CELLS) $(PINS_READ) --top barwing_top; hierarchy -top barwing_top; select barwing_top; write_json -noscopeinfo -selected $@"
+	yosys -q -l $(PINS_OUT)/ports.log -p "read_slang -v $(PINS_CELLS) $(PINS_READ) --top barwing_top; hierarchy -top barwing_top; select barwing_top; write_json -noscopeinfo -selected $@.$$$$.tmp" && mv $@.$$$$.tmp $@
 
 pins-check: $(PINS_OUT)/ports.json
 	$(PYTHON) scripts/pincheck.py --lpf $(PINS_LPF) --ports $< --doc $(PINS_DOC)
