@@ -23,6 +23,7 @@ CI_FIRST  := lint model-test pins-check pins-test pins-smoke \
              unit-match unit-buffer unit-output unit-control unit-cdc \
              tbtop-build synth
 CI_SECOND := tbtop-case-basic tbtop-case-dr1_edges tbtop-case-lost_links tbtop-case-settings_change \
+             tbtop-case-pulled_cable tbtop-case-full_load \
              tbtop-reset-wclk tbtop-reset-wclk_r tbtop-reset-sclk tbtop-reset-mclk pack mutants
 
 ci:
