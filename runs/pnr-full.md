@@ -106,3 +106,13 @@ clock) are consumed by the spread of a 69,000-cell design, and the placement est
 is about half its target. A floorplan that keeps each sector's receivers, clusterers and merger
 together on its side, the matchers along the multiplier rows as the plan asks, and a further
 area cut of the frame timer, framer and buffer managers are the next steps.
+
+## Placement picture
+
+`runs/placement.png` is drawn by `scripts/placement_picture.py` from a placement-only run of the
+run-3 netlist (`nextpnr-ecp5 ... --placer static --parallel-refine --seed 1 --no-route`), which
+gave the same estimates as run 3. It shows why wclk suffers: the 24 receivers crowd the upper
+left although half their links enter on the right edge, the sector path (orange) spreads over
+the whole middle band, and the framer sits at the bottom left while its lanes leave on the left
+edge. The matchers (violet) take the top and bottom rather than bands along the three
+multiplier rows. A floorplan along these lines is the next run.
