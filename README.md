@@ -90,7 +90,7 @@ Open (see Known issues): the whole device has not routed, so no clock is shown m
 
 | Item | Reason |
 |---|---|
-| Whole device not routed, no clock met | Runs 1 and 2 at 90 and 91 % of the 83,640 logic cells did not route; the best placement estimates were wclk 65.5, wclk_r 99.1, sclk 75.6 and mclk 74.0 MHz (`runs/pnr-full.md`). After the sector path's area cut the design packs to 68,753 cells (82 %); that run had not finished. No timing, hold, crossing report, placement picture or bitstream exists yet. |
+| Whole device not routed, no clock met | Runs 1 and 2 at 90 and 91 % of the 83,640 logic cells did not route; the best placement estimates were wclk 65.5, wclk_r 99.1, sclk 75.6 and mclk 74.0 MHz (`runs/pnr-full.md`). After the sector path's area cut the design packs to 68,753 cells (82 %); that run had not finished. No routed timing, hold, crossing report or bitstream exists yet; a placement picture of run 3 is in `runs/placement.png`. |
 | Area above the plan | 68,753 logic cells against the requirements' estimate of 51,400. Sector path about 23,400 out of context against about 20,400 for the same units, receivers about 14,100 against 13,200, framer about 5,000 against 2,500, buffer managers about 6,100 against 3,000, frame timer about 4,150 against 1,200. |
 | Sector path out of context 105 to 125 MHz against 133 MHz | Worst paths come from the spread of the frame timer and the 24 hybrid paths (`runs/ooc-cluster.md`). |
 | sclk reset cuts an SRAM access | At the reset the SRAM model sees a read of an unwritten address and oe_n high while read data are due. Every frame is still accounted for (`tbtop-reset-sclk`, listed in `tests/known_misses.txt`). |
