@@ -294,8 +294,9 @@ module tb_sram #(
 
   // OUTPUT DRIVER
   // Data that leave at edge k appear VALID_PS after it, which is later than edge k + 1, so
-  // the driver runs one edge behind: old data go invalid at HOLD_PS - PERIOD_PS and the new
-  // word turns valid at VALID_PS - PERIOD_PS after each edge.
+  // the driver runs one edge behind: the word that left at the previous edge turns valid
+  // VALID_PS - PERIOD_PS after each edge and is held until HOLD_PS after it. The bus then
+  // carries invalid data if the next word is on its way, as the SRAM's output register does.
   always @(posedge clk) begin : driver_process
     #(VALID_PS - PERIOD_PS);
     if (prior_due) begin
@@ -304,7 +305,7 @@ module tb_sram #(
       check_bus();
     end
     #(HOLD_PS - (VALID_PS - PERIOD_PS));
-    drive_state = DRIVE_OFF;
+    drive_state = current_due ? DRIVE_INVALID : DRIVE_OFF;
     check_bus();
   end
 
