@@ -13,7 +13,18 @@ tbtop-case-%:
 	$(MAKE) tbtop-run CASE=$*
 
 tbtop-reset-%:
-	$(MAKE) tbtop-run CASE=resets TBTOP_ARGS='+soft_reset=$*@95:4'
+	$(MAKE) tbtop-run CASE=resets TBTOP_LOG=reset_$* TBTOP_ARGS='+soft_reset=$*@95:4'
+
+# The rclk reset has a fixed length and must leave the data path alone, so its case carries a
+# commit that is still in flight when the reset comes.
+.PHONY: tbtop-reset-rclk tbtop-hold-long
+tbtop-reset-rclk:
+	$(MAKE) tbtop-run CASE=reset_rclk TBTOP_ARGS='+soft_reset=rclk@75'
+
+# A hold beyond the queue fill needs a reduced queue, so it has a testbench build of its own.
+tbtop-hold-long:
+	$(MAKE) tbtop-run CASE=hold_long TBTOP_DIR=$(TBTOP_DIR)/queue256 \
+	  TBTOP_DEFINES=-DTBTOP_QUEUE_WORDS=256 TBTOP_ARGS='+hold=95:85:long'
 
 mutants:
 	$(PYTHON) scripts/mutate.py run --build $(BUILD)
@@ -24,7 +35,8 @@ CI_FIRST  := lint model-test pins-check pins-test pins-smoke \
              tbtop-build synth
 CI_SECOND := tbtop-case-basic tbtop-case-dr1_edges tbtop-case-lost_links tbtop-case-settings_change \
              tbtop-case-pulled_cable tbtop-case-full_load \
-             tbtop-reset-wclk tbtop-reset-wclk_r tbtop-reset-sclk tbtop-reset-mclk pack mutants
+             tbtop-reset-wclk tbtop-reset-wclk_r tbtop-reset-sclk tbtop-reset-mclk tbtop-reset-rclk \
+             tbtop-hold-long pack mutants
 
 ci:
 	$(PYTHON) scripts/ci_tests.py --jobs 4 $(CI_FIRST) :: $(CI_SECOND)

@@ -7,6 +7,7 @@ TBTOP_PRIMS    ?= $(sort $(wildcard tb/prims/*.v tb/prims/*.sv))
 TBTOP_DUT      ?= $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null) $(TBTOP_PRIMS)
 TBTOP_DEFINES  ?=
 CASE           ?= smoke
+TBTOP_LOG      ?= $(CASE)
 TBTOP_ARGS     ?=
 TBTOP_ICARUS_ARGS ?= +stop_us=40
 
@@ -31,9 +32,9 @@ tbtop-run: tbtop-build
 	@mkdir -p $(TBTOP_DIR)/run
 	@test -d tests/cases/$(CASE) || { echo "tbtop: no case tests/cases/$(CASE)"; exit 1; }
 	$(TBTOP_DIR)/verilator/tb_top +case=tests/cases/$(CASE) $(TBTOP_ARGS) \
-	  > $(TBTOP_DIR)/run/$(CASE).log 2>&1; status=$$?; \
-	  grep '^tb_top: ' $(TBTOP_DIR)/run/$(CASE).log; \
-	  test $$status -eq 0 && grep -q '^tb_top: [0-9]* passed, 0 failed$$' $(TBTOP_DIR)/run/$(CASE).log
+	  > $(TBTOP_DIR)/run/$(TBTOP_LOG).log 2>&1; status=$$?; \
+	  grep '^tb_top: ' $(TBTOP_DIR)/run/$(TBTOP_LOG).log; \
+	  test $$status -eq 0 && grep -q '^tb_top: [0-9]* passed, 0 failed$$' $(TBTOP_DIR)/run/$(TBTOP_LOG).log
 
 tbtop-icarus: $(TBTOP_FILES) $(TBTOP_DUT)
 	@mkdir -p $(TBTOP_DIR)/icarus

@@ -86,6 +86,25 @@ def case_settings_change():
     return links, writes, notes
 
 
+def case_reset_rclk():
+    # The commit names a frame after the first rclk reset of the testbench run, so the reset
+    # meets it in flight and the data domains must still switch at that frame.
+    first = 0x0300
+    links = generated_links(108, AVERAGE, first, 60)
+    writes = [(-28, ADDRESS_MATCH + 0, 80), (-28, ADDRESS_MATCH + 1, 256),
+              (-28, ADDRESS_MATCH + 2, 32), (-28, ADDRESS_COMMIT, first + 40)]
+    notes = ("Average load with windows 80, 256 and 32 committed for frame {:#x} (period 40), "
+             "written before frame 0, for the rclk reset run.").format(first + 40)
+    return links, writes, notes
+
+
+def case_hold_long():
+    # Sixty full-load frames are more than a reduced queue and the FIFOs behind it can hold, so
+    # a long hold overflows every queue. Which frames overflow depends on timing.
+    links = generated_links(109, FULL, 0x0500, 60)
+    return links, [], "Full load for the long hold run with a reduced queue."
+
+
 def case_dr1_edges():
     first = 0x0A00
     hits = [dict() for _ in range(14)]
@@ -149,6 +168,8 @@ CASES = {
     "settings_change": case_settings_change,
     "pulled_cable": case_pulled_cable,
     "resets": case_resets,
+    "reset_rclk": case_reset_rclk,
+    "hold_long": case_hold_long,
 }
 
 

@@ -15,6 +15,7 @@ module tb_spi_master #(
 
   int          transactions;
   int          miso_errors;  // MISO unknown while sampled
+  longint      last_rise_ps; // last rising SCK edge
   logic [31:0] burst [0:1023];  // words of the next or last burst
 
   initial begin
@@ -23,6 +24,7 @@ module tb_spi_master #(
     mosi = 1'b0;
     transactions = 0;
     miso_errors = 0;
+    last_rise_ps = 0;
   end
 
   // One bit: MOSI set in the low half, MISO taken at the rising edge.
@@ -30,6 +32,7 @@ module tb_spi_master #(
     mosi = out_bit;
     #(HALF_PERIOD_PS);
     sck = 1'b1;
+    last_rise_ps = $time;
     in_bit = miso;
     if (in_bit !== 1'b0 && in_bit !== 1'b1) miso_errors++;
     #(HALF_PERIOD_PS);

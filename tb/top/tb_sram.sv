@@ -53,6 +53,7 @@ module tb_sram #(
   int contention_errors;
   int unknown_errors;
   int unwritten_reads;
+  int disabled_reads;  // read data due with oe_n high
   int reports;
 
   function automatic int errors();
@@ -85,6 +86,7 @@ module tb_sram #(
     contention_errors = 0;
     unknown_errors = 0;
     unwritten_reads = 0;
+    disabled_reads = 0;
     reports = 0;
     addr_changed = -1;
     dq_changed = -1;
@@ -170,12 +172,20 @@ module tb_sram #(
   logic [19:0] started_address;
   bit          read_decided;    // read data leave at this edge
   logic [35:0] read_data;
+  bit          read_unwritten;
+  logic [19:0] read_address;
   bit          data_due;        // read data valid in the cycle before this edge
+  bit          due_unwritten;
+  logic [19:0] due_address;
 
   initial begin
     started = 0;
     read_decided = 0;
+    read_unwritten = 0;
+    read_address = '0;
     data_due = 0;
+    due_unwritten = 0;
+    due_address = '0;
     drive_state = DRIVE_OFF;
     drive_data = '0;
   end
@@ -189,6 +199,8 @@ module tb_sram #(
     logic        ce_low, oe_low, gw_low, adsc_low;
     bit          leaving;
     logic [35:0] leaving_data;
+    bit          leaving_unwritten;
+    logic [19:0] leaving_address;
 
     // inputs as they stood before the edge
     address  = (addr_changed == $time) ? addr_before : addr_last;
@@ -214,9 +226,13 @@ module tb_sram #(
     end
 
     // read data due in the cycle that ends here
-    if (check_enable && data_due && !oe_low) begin
-      protocol_errors++;
-      report("oe_n high while read data are due");
+    // oe_n acts without a clock, so a read whose data it never enables leaves DQ undriven and
+    // its word unused, as in the device. Such reads are only counted, and an unwritten word
+    // counts against the design only when it reaches the bus.
+    if (check_enable && data_due && !oe_low) disabled_reads++;
+    if (check_enable && data_due && oe_low && due_unwritten) begin
+      unwritten_reads++;
+      report($sformatf("read of unwritten address %05h", due_address));
     end
     // oe_n may fall one cycle early, because the SRAM drives nothing before its data leave
     if (check_enable && !data_due && !read_decided && oe_low) begin
@@ -227,6 +243,8 @@ module tb_sram #(
     // second edge of the access started at the previous edge
     leaving = read_decided;
     leaving_data = read_data;
+    leaving_unwritten = read_unwritten;
+    leaving_address = read_address;
     read_decided = 0;
     dq_relevant = 0;
     if (started) begin
@@ -255,10 +273,8 @@ module tb_sram #(
         memory[started_address] = data;
         writes++;
       end else begin
-        if (check_enable && !written(started_address)) begin
-          unwritten_reads++;
-          report($sformatf("read of unwritten address %05h", started_address));
-        end
+        read_unwritten = !written(started_address);
+        read_address = started_address;
         read_data = written(started_address) ? memory[started_address] : 36'h0_DEAD_BEEF;
         read_decided = 1;
         reads++;
@@ -282,6 +298,8 @@ module tb_sram #(
     end
 
     data_due = leaving;
+    due_unwritten = leaving_unwritten;
+    due_address = leaving_address;
     if (leaving) read_data_edge = edge_count;
     last_edge = $time;
     edge_count++;

@@ -16,7 +16,10 @@ module tb_top;
   localparam logic [15:0] ADDRESS_ID         = 16'h0000;
   localparam logic [15:0] ADDRESS_STATUS     = 16'h0001;
   localparam logic [15:0] ADDRESS_SOFT_RESET = 16'h0003;
+  localparam logic [15:0] ADDRESS_COMMIT     = 16'h0005;
+  localparam logic [15:0] ADDRESS_SPY_CONTROL = 16'h0006;
   localparam logic [15:0] ADDRESS_LINK       = 16'h0010;
+  localparam logic [15:0] ADDRESS_CLUSTER_MAX = 16'h0100;
 
   // BOARD
   logic        ref_clk;
@@ -143,6 +146,7 @@ module tb_top;
   localparam int ACTION_RESET_START = 1;
   localparam int ACTION_RESET_END   = 2;
   localparam int ACTION_READ_LINK   = 3;
+  localparam int ACTION_RCLK_RESET  = 4;
 
   // Inserts behind every action of the same or an earlier time.
   task automatic add_action(input longint at, input int kind, input logic [15:0] address,
@@ -282,23 +286,43 @@ module tb_top;
     $fclose(file);
   endtask
 
+  // REGISTER CLOCK RESET TIMING
+  // The first reset is preceded by writes to registers that it must clear or keep and by a
+  // staged write, which is refused while a commit is in flight. Each reset is followed by an
+  // ID read whose cs_n falls at the next +rclk_access_ns delay after the last SCK rise of the
+  // SOFT_RESET word. The write lands 120 to 160 ns after that rise and the release follows
+  // 16 + 3 rclk cycles later, so the default delays step by one rclk period across the
+  // release and one read starts in its first cycle. A read is free from two cycles before the
+  // earliest release, because the pin synchronisers hide a cs_n that falls that late, to two
+  // cycles after the latest.
+  localparam string       RCLK_ACCESS_DEFAULT = "400,840,880,920,960,1000";
+  localparam longint      RCLK_IGNORED_BEFORE_NS = 120 + (16 + 3 - 2) * 40;
+  localparam longint      RCLK_TAKEN_FROM_NS = 160 + (16 + 3 + 2) * 40;
+
   // DIRECTED EVENTS
-  // +soft_reset=<domain>@<start us>[:<length us>], +hold=<start us>:<length us>[:long],
+  // +soft_reset=<domain>@<start us>[:<length us>] (rclk takes no length),
+  // +hold=<start us>:<length us>[:long],
   // +drift_out=<link>@<start us>:<ps per us>:<total ps>; lists are comma-separated.
   longint window_start [MAX_EVENTS];
   longint window_end [MAX_EVENTS];
+  bit     window_hold [MAX_EVENTS];  // opened by a long hold
   int     windows;
   longint hold_start [MAX_EVENTS];
   longint hold_length [MAX_EVENTS];
   int     holds;
+  int     long_holds;
   int     soft_resets;
   int     soft_reset_bits;
+  int     rclk_resets;
+  int     sclk_resets;
+  int     rclk_access_ns [$];  // first access after each rclk reset, from the last SCK rise
 
   function automatic int domain_bit(input string name);
     if (name == "wclk")   return 0;
     if (name == "wclk_r") return 1;
     if (name == "sclk")   return 2;
     if (name == "mclk")   return 3;
+    if (name == "rclk")   return 4;
     return -1;
   endfunction
 
@@ -323,18 +347,20 @@ module tb_top;
     if (position + 1 < text.len()) tail = text.substr(position + 1, text.len() - 1);
   endtask
 
-  task automatic add_window(input longint first, input longint last);
+  task automatic add_window(input longint first, input longint last, input bit hold = 0);
     if (windows >= MAX_EVENTS) begin
       case_errors++;
       return;
     end
     window_start[windows] = first - window_before_ps;
     window_end[windows] = last + window_after_ps;
+    window_hold[windows] = hold;
     windows++;
   endtask
 
   task automatic load_events();
     string list, item, head, tail;
+    string start_text, length_text;
     real   start_us, length_us, rate;
     int    domain, link, count;
     real   total;
@@ -344,11 +370,21 @@ module tb_top;
         next_item(list, item);
         split_at(item, "@", head, tail);
         domain = domain_bit(head);
+        // The optional length is scanned on its own, because $sscanf in Verilator gives -1
+        // when the text ends before a literal.
+        split_at(tail, ":", start_text, length_text);
         length_us = 4.0;
-        count = $sscanf(tail, "%f:%f", start_us, length_us);
-        if (domain < 0 || count < 1) begin
+        count = $sscanf(start_text, "%f", start_us);
+        if (length_text != "") count += $sscanf(length_text, "%f", length_us) - 1;
+        if (domain < 0 || count != 1 || (domain == 4 && length_text != "")) begin
           $display("tb_top: +soft_reset item %s unreadable", item);
           case_errors++;
+          continue;
+        end
+        // The data path must not see an rclk reset, so it opens no event window.
+        if (domain == 4) begin
+          add_action(microseconds(start_us), ACTION_RCLK_RESET, ADDRESS_SOFT_RESET, 32'h10);
+          rclk_resets++;
           continue;
         end
         add_action(microseconds(start_us), ACTION_RESET_START, ADDRESS_SOFT_RESET,
@@ -357,7 +393,20 @@ module tb_top;
         add_window(microseconds(start_us), microseconds(start_us + length_us));
         soft_resets++;
         soft_reset_bits |= 1 << domain;
+        if (domain == 2) sclk_resets++;
       end
+
+    if (!$value$plusargs("rclk_access_ns=%s", list)) list = RCLK_ACCESS_DEFAULT;
+    while (list != "") begin
+      next_item(list, item);
+      if ($sscanf(item, "%d", count) != 1 || count < 400 ||
+          (rclk_access_ns.size() > 0 && count <= rclk_access_ns[$])) begin
+        $display("tb_top: +rclk_access_ns item %s unreadable or out of order", item);
+        case_errors++;
+        continue;
+      end
+      rclk_access_ns.push_back(count);
+    end
 
     if ($value$plusargs("hold=%s", list))
       while (list != "") begin
@@ -373,7 +422,10 @@ module tb_top;
         hold_length[holds] = microseconds(length_us);
         holds++;
         split_at(tail, ":", head, tail);
-        if (tail == "long") add_window(microseconds(start_us), microseconds(start_us + length_us));
+        if (tail == "long") begin
+          add_window(microseconds(start_us), microseconds(start_us + length_us), 1);
+          long_holds++;
+        end
       end
 
     if ($value$plusargs("drift_out=%s", list)) begin
@@ -403,8 +455,11 @@ module tb_top;
     settings_count = 0;
     windows = 0;
     holds = 0;
+    long_holds = 0;
     soft_resets = 0;
     soft_reset_bits = 0;
+    rclk_resets = 0;
+    sclk_resets = 0;
     expected_count = 0;
     expected_groups = 0;
     checks_enabled = 1'b0;
@@ -460,6 +515,7 @@ module tb_top;
       timeout_ps = frame0_ps + (frames + 50) * FRAME_PS + 200 * US;
       for (int i = 0; i < holds; i++) timeout_ps += hold_length[i];
       timeout_ps += soft_resets * 100 * US;
+      timeout_ps += rclk_resets * (100 + 25 * rclk_access_ns.size()) * US;
     end else timeout_ps *= US;
 
     $display("tb_top: case %s, %0d frames, %0d expected words in %0d frames", case_directory,
@@ -520,6 +576,112 @@ module tb_top;
   logic [31:0] drift_link_status;
   logic [31:0] drift_link_before;
 
+  // REGISTER CLOCK RESET
+  localparam logic [31:0] SPY_CONTROL_SET = 32'h0000_0002;
+  localparam logic [31:0] SPY_SELECT_SET  = 32'h0000_0013;
+  localparam logic [31:0] SPY_ADDRESS_SET = 32'h0000_05A5;
+
+  logic [31:0] commit_written;
+  logic [31:0] cluster_max_written;
+  logic [31:0] rclk_status_before;
+  int          rclk_errors;
+  int          rclk_runs;
+  int          rclk_ignored;
+  int          rclk_taken;
+  longint      rclk_last_ignored_ns;
+  longint      rclk_first_taken_ns;
+
+  task automatic rclk_expect(input bit condition, input string message);
+    if (!condition) begin
+      rclk_errors++;
+      $display("tb_top: rclk reset: %s", message);
+    end
+  endtask
+
+  // Slot number at a time after frame 0, as the frame timer counts it. A slot opens 100 wclk
+  // cycles before the headers of its frame arrive.
+  function automatic logic [31:0] slot_at(input longint at);
+    return 32'(links.first_frame_number) + 32'((at - frame0_ps + US / 2) / FRAME_PS);
+  endfunction
+
+  task automatic rclk_reset_run();
+    logic [31:0] value;
+    logic [31:0] image [8];
+    longint      reset_rise;
+    longint      target;
+    longint      started;
+    bit          seen_taken;
+
+    spi.burst[0] = SPY_CONTROL_SET;
+    spi.burst[1] = SPY_SELECT_SET;
+    spi.burst[2] = SPY_ADDRESS_SET;
+    spi.write_burst(ADDRESS_SPY_CONTROL, 3);
+    // The staged value is written again, so it stays the same whether the write is refused or not.
+    spi.write(ADDRESS_CLUSTER_MAX, cluster_max_written);
+    spi.read(ADDRESS_STATUS, rclk_status_before);
+    rclk_expect(!rclk_status_before[1] || rclk_status_before[2],
+                $sformatf("STATUS %h before the reset, a staged write while busy was not refused",
+                          rclk_status_before));
+    // A commit for a frame still ahead must be in flight, or the reset cannot show that it
+    // completes.
+    rclk_expect(commit_written == 0 || commit_written <= slot_at($time) + 32'd2 ||
+                rclk_status_before[1],
+                $sformatf("STATUS %h before the reset, the commit for frame %h is not busy",
+                          rclk_status_before, commit_written));
+
+    seen_taken = 0;
+    foreach (rclk_access_ns[k]) begin
+      spi.write(ADDRESS_SOFT_RESET, 32'h10);
+      reset_rise = spi.last_rise_ps;
+      target = reset_rise + longint'(rclk_access_ns[k]) * 1000;
+      if (target > $time) #(target - $time);
+      spi.read(ADDRESS_ID, value);
+      $display("tb_top: rclk reset written at %0d ns, ID read from %0d ns after it gives %h",
+               reset_rise / 1000, rclk_access_ns[k], value);
+      rclk_runs++;
+
+      // outcome of the read
+      if (value === ID_VALUE) begin
+        rclk_taken++;
+        if (!seen_taken) rclk_first_taken_ns = rclk_access_ns[k];
+        seen_taken = 1;
+        rclk_expect(rclk_access_ns[k] >= RCLK_IGNORED_BEFORE_NS,
+                    $sformatf("read from %0d ns taken while rclk is in reset", rclk_access_ns[k]));
+      end else if (value === 32'd0) begin
+        rclk_ignored++;
+        rclk_last_ignored_ns = rclk_access_ns[k];
+        rclk_expect(rclk_access_ns[k] < RCLK_TAKEN_FROM_NS,
+                    $sformatf("read from %0d ns ignored after the reset", rclk_access_ns[k]));
+        rclk_expect(!seen_taken, $sformatf("read from %0d ns ignored after an earlier one was taken",
+                                           rclk_access_ns[k]));
+      end else begin
+        rclk_expect(0, $sformatf("read from %0d ns gives %h", rclk_access_ns[k], value));
+      end
+
+      // registers after the first reset
+      if (k == 0) begin
+        started = $time;
+        spi.read_burst(ADDRESS_STATUS, 8);
+        foreach (image[j]) image[j] = spi.burst[j];
+        rclk_expect(image[0][0] && image[0][3:1] == 3'b000 && image[0][7:4] == 4'hF,
+                    $sformatf("STATUS %h, not locked or busy, refused or late still set", image[0]));
+        rclk_expect(image[1] === 32'd0, $sformatf("STATUS_CLEAR %h", image[1]));
+        rclk_expect(image[2] === 32'd0, $sformatf("SOFT_RESET %h", image[2]));
+        rclk_expect(image[3] + 32'd1 >= slot_at(started) && image[3] <= slot_at($time) + 32'd1,
+                    $sformatf("FRAME %h outside %h to %h", image[3], slot_at(started),
+                              slot_at($time)));
+        rclk_expect(image[4] === commit_written,
+                    $sformatf("COMMIT %h, %h written", image[4], commit_written));
+        rclk_expect(image[5] === SPY_CONTROL_SET, $sformatf("SPY_CONTROL %h", image[5]));
+        rclk_expect(image[6] === 32'd0, $sformatf("SPY_SELECT %h", image[6]));
+        rclk_expect(image[7] === 32'd0, $sformatf("SPY_ADDRESS %h", image[7]));
+        spi.read(ADDRESS_CLUSTER_MAX, value);
+        rclk_expect(value === cluster_max_written,
+                    $sformatf("staged CLUSTER_MAX %h, %h written", value, cluster_max_written));
+      end
+    end
+  endtask
+
   initial begin
     int count;
     logic [31:0] readback;
@@ -528,6 +690,14 @@ module tb_top;
     actions_done = 0;
     final_status_done = 0;
     soft_reset_mismatches = 0;
+    commit_written = 0;
+    cluster_max_written = 16;
+    rclk_errors = 0;
+    rclk_runs = 0;
+    rclk_ignored = 0;
+    rclk_taken = 0;
+    rclk_last_ignored_ns = -1;
+    rclk_first_taken_ns = -1;
     drift_link_before = 0;
     drift_link_status = 0;
     final_status = 0;
@@ -545,6 +715,10 @@ module tb_top;
         spi.read(action_address[i], drift_link_before);
         continue;
       end
+      if (action_kind[i] == ACTION_RCLK_RESET) begin
+        rclk_reset_run();
+        continue;
+      end
       if (action_kind[i] == ACTION_WRITE && $time - action_time[i] > late_settings_ps)
         late_settings_ps = $time - action_time[i];
       count = 1;
@@ -556,6 +730,10 @@ module tb_top;
         count++;
       end
       spi.write_burst(action_address[i], count);
+      for (int k = 0; k < count && action_kind[i] == ACTION_WRITE; k++) begin
+        if (action_address[i] + 16'(k) == ADDRESS_COMMIT) commit_written = spi.burst[k];
+        if (action_address[i] + 16'(k) == ADDRESS_CLUSTER_MAX) cluster_max_written = spi.burst[k];
+      end
 
       // first access after the reset ends
       if (action_kind[i] == ACTION_RESET_START || action_kind[i] == ACTION_RESET_END) begin
@@ -587,6 +765,14 @@ module tb_top;
   int          trailing_groups;
   int          matched_groups;
   int          excused_groups;
+  int          overflowed_groups [6];
+  int          overflowed_total;
+  int          overflowed_stretches;
+  bit          overflowed_before [6];     // the sector's previous frame overflowed
+  logic [8:0]  overflowed_received [6];   // flags and mask of its overflowed frames, ORed
+  logic [8:0]  overflowed_model [6];
+  logic [15:0] overflowed_first;
+  logic [15:0] overflowed_last;
   int          mismatched_groups;
   int          order_errors;
   int          content_errors;
@@ -599,11 +785,22 @@ module tb_top;
     return frame0_ps + longint'($signed(frame - links.first_frame_number)) * FRAME_PS;
   endfunction
 
-  function automatic bit in_window(input logic [15:0] frame);
+  function automatic bit in_window(input logic [15:0] frame, input bit hold);
     for (int i = 0; i < windows; i++)
-      if (frame_time(frame) + FRAME_PS > window_start[i] && frame_time(frame) < window_end[i])
+      if (window_hold[i] == hold && frame_time(frame) + FRAME_PS > window_start[i] &&
+          frame_time(frame) < window_end[i])
         return 1;
     return 0;
+  endfunction
+
+  // A frame that a long hold turns into an overflow run leaves as its end-of-frame word alone,
+  // with the overflow flag added. A merged run carries the flags and masks of all its frames,
+  // so the summary checks that every added bit belongs to an overflowed frame of the sector.
+  function automatic bit overflowed(input int first, input int last, input logic [31:0] model);
+    logic [31:0] eof;
+    eof = receiver.words[last];
+    return first == last && eof[22] && eof[31:27] == model[31:27] && eof[17:0] == model[17:0] &&
+           (eof[26:18] & model[26:18]) == model[26:18];
   endfunction
 
   task automatic show_mismatch(input int group, input int first, input int last);
@@ -634,6 +831,7 @@ module tb_top;
     logic [2:0]  sector;
     int          expected_first;
     bit          same;
+    logic [31:0] model_eof;
 
     eof = receiver.words[last];
     frame = eof[15:0];
@@ -681,7 +879,17 @@ module tb_top;
     for (int i = 0; same && first + i <= last; i++)
       same = receiver.words[first + i] == expected[expected_first + i];
     if (same) matched_groups++;
-    else if ((!exact || windows > 0) && in_window(frame) && eof[24:22] != 3'b000) excused_groups++;
+    else if (in_window(frame, 0) && eof[24:22] != 3'b000) excused_groups++;
+    else if (in_window(frame, 1) && overflowed(first, last, expected[group_end[groups]])) begin
+      model_eof = expected[group_end[groups]];
+      if (overflowed_total == 0) overflowed_first = frame;
+      if (!overflowed_before[sector]) overflowed_stretches++;
+      overflowed_last = frame;
+      overflowed_groups[sector]++;
+      overflowed_total++;
+      overflowed_received[sector] |= eof[26:18];
+      overflowed_model[sector] |= model_eof[26:18] | 9'h010;
+    end
     else begin
       if (mismatched_groups == 0) begin
         show_mismatch(groups, first, last);
@@ -689,6 +897,7 @@ module tb_top;
       end
       mismatched_groups++;
     end
+    overflowed_before[sector] = eof[22] && first == last && !same;
     groups++;
   endtask
 
@@ -701,6 +910,16 @@ module tb_top;
     trailing_groups = 0;
     matched_groups = 0;
     excused_groups = 0;
+    foreach (overflowed_groups[s]) begin
+      overflowed_groups[s] = 0;
+      overflowed_before[s] = 0;
+      overflowed_received[s] = '0;
+      overflowed_model[s] = '0;
+    end
+    overflowed_total = 0;
+    overflowed_stretches = 0;
+    overflowed_first = 0;
+    overflowed_last = 0;
     mismatched_groups = 0;
     order_errors = 0;
     content_errors = 0;
@@ -733,6 +952,8 @@ module tb_top;
     bit    short_run;
     bit    structural;
     string text;
+    bit    every_sector;
+    bit    foreign_bits;
 
     wait (run_complete);
     wait (final_status_done);
@@ -751,14 +972,20 @@ module tb_top;
                     receiver.periods, receiver.word_periods, receiver.align_periods,
                     receiver.code_errors, receiver.disparity_errors, receiver.comma_errors,
                     receiver.format_errors, receiver.align_errors));
-    check("sram_a", sram_a.errors() == 0 && (short_run || (sram_a.writes > 0 && sram_a.reads > 0)),
-          $sformatf("%0d writes, %0d reads, %0d timing, %0d protocol, %0d contention, %0d unknown, %0d unwritten",
+    // An sclk reset sets oe_n high from its assertion on, so up to three accesses in flight at
+    // each device lose their read data, a cut write among them. Every other read is enabled.
+    check("sram_a", sram_a.errors() == 0 && sram_a.disabled_reads <= 3 * sclk_resets &&
+          (short_run || (sram_a.writes > 0 && sram_a.reads > 0)),
+          $sformatf("%0d writes, %0d reads, %0d timing, %0d protocol, %0d contention, %0d unknown, %0d unwritten, %0d not enabled",
                     sram_a.writes, sram_a.reads, sram_a.timing_errors, sram_a.protocol_errors,
-                    sram_a.contention_errors, sram_a.unknown_errors, sram_a.unwritten_reads));
-    check("sram_b", sram_b.errors() == 0 && (short_run || (sram_b.writes > 0 && sram_b.reads > 0)),
-          $sformatf("%0d writes, %0d reads, %0d timing, %0d protocol, %0d contention, %0d unknown, %0d unwritten",
+                    sram_a.contention_errors, sram_a.unknown_errors, sram_a.unwritten_reads,
+                    sram_a.disabled_reads));
+    check("sram_b", sram_b.errors() == 0 && sram_b.disabled_reads <= 3 * sclk_resets &&
+          (short_run || (sram_b.writes > 0 && sram_b.reads > 0)),
+          $sformatf("%0d writes, %0d reads, %0d timing, %0d protocol, %0d contention, %0d unknown, %0d unwritten, %0d not enabled",
                     sram_b.writes, sram_b.reads, sram_b.timing_errors, sram_b.protocol_errors,
-                    sram_b.contention_errors, sram_b.unknown_errors, sram_b.unwritten_reads));
+                    sram_b.contention_errors, sram_b.unknown_errors, sram_b.unwritten_reads,
+                    sram_b.disabled_reads));
 `ifdef __ICARUS__
     check("reset_x", unknown_outputs == 0,
           $sformatf("%0d unknown control outputs after %0d us", unknown_outputs,
@@ -783,18 +1010,42 @@ module tb_top;
       if (exact && windows == 0)
         text = $sformatf("%0d sector frames equal, %0d differ", matched_groups, mismatched_groups);
       else
-        text = $sformatf("%0d sector frames equal, %0d flagged inside the event windows, %0d differ",
-                         matched_groups, excused_groups, mismatched_groups);
+        text = $sformatf("%0d sector frames equal, %0d flagged inside the event windows, %0d overflowed in a long hold, %0d differ",
+                         matched_groups, excused_groups, overflowed_total, mismatched_groups);
       check("words", mismatched_groups == 0 && matched_groups > 0, text);
       if (holds > 0)
         check("hold", receiver.hold_errors == 0 && receiver.hold_rises == holds,
               $sformatf("%0d holds, at most %0d word periods after a rise, resume within %0d ns",
                         receiver.hold_rises, receiver.hold_word_periods_max,
                         receiver.hold_resume_max_ps / 1000));
+      // A long hold must overflow every queue, or the run shows nothing of the overflow path.
+      every_sector = 1;
+      foreign_bits = 0;
+      foreach (overflowed_groups[s]) begin
+        if (overflowed_groups[s] == 0) every_sector = 0;
+        if ((overflowed_received[s] & ~overflowed_model[s]) != '0) begin
+          foreign_bits = 1;
+          $display("tb_top: overflowed frames of sector %0d carry flags %b and mask %b, their own %b and %b",
+                   s, overflowed_received[s][8:4], overflowed_received[s][3:0],
+                   overflowed_model[s][8:4], overflowed_model[s][3:0]);
+        end
+      end
+      if (long_holds > 0)
+        check("overflow", every_sector && !foreign_bits,
+              $sformatf("%0d, %0d, %0d, %0d, %0d and %0d sector frames of sectors 0 to 5 left as overflowed end-of-frame words in %0d stretches, frames %0d to %0d",
+                        overflowed_groups[0], overflowed_groups[1], overflowed_groups[2],
+                        overflowed_groups[3], overflowed_groups[4], overflowed_groups[5],
+                        overflowed_stretches, overflowed_first, overflowed_last));
       if (soft_resets > 0)
         check("soft_reset", soft_reset_mismatches == 0,
               $sformatf("%0d resets of domains %b, SOFT_RESET read back after each write",
                         soft_resets, 4'(soft_reset_bits)));
+      if (rclk_resets > 0)
+        check("rclk_reset", rclk_errors == 0 && rclk_runs == rclk_resets * rclk_access_ns.size() &&
+              rclk_ignored > 0 && rclk_taken > 0,
+              $sformatf("%0d resets, first access ignored %0d times up to %0d ns and taken %0d times from %0d ns, STATUS %h before the first",
+                        rclk_runs, rclk_ignored, rclk_last_ignored_ns, rclk_taken,
+                        rclk_first_taken_ns, rclk_status_before));
       if (links.drift_link >= 0)
         check("drift_out", drift_link_status[0] &&
             drift_link_status[23:16] > drift_link_before[23:16],

@@ -18,6 +18,9 @@ make tbtop-build                      # Verilator 5, --binary --timing -O2
 make tbtop-run CASE=<name>            # tests/cases/<name>, log in build/tbtop/run/<name>.log
 make tbtop-run CASE=<name> TBTOP_ARGS="+hold=150:3 +soft_reset=sclk@200:4"
 make tbtop-icarus CASE=<name>         # four-state run, stops at 40 us by default
+make tbtop-reset-<domain>             # case resets with +soft_reset=<domain>@95:4
+make tbtop-reset-rclk                 # case reset_rclk with +soft_reset=rclk@75
+make tbtop-hold-long                  # case hold_long on a build with QUEUE_WORDS = 256
 ```
 
 Every run ends with the line `tb_top: N passed, M failed`. The make targets fail when the simulator returns an error or when that line is missing or shows a failure. The design files come from `rtl/files.f` and `tb/prims/`. `TBTOP_DUT` replaces them and `TBTOP_DEFINES` passes defines.
@@ -41,14 +44,16 @@ A case directory holds `links.txt`, `settings.txt`, `expected.txt` and `meta.jso
 | `case_files` | all case files parse, with at least one link line and one expected sector frame |
 | `spi_id` | the ID register reads 0x42574331 and MISO is never unknown when sampled |
 | `lanes` | no code, disparity, comma, slot or lane alignment error; alignment periods exactly 256 periods apart on all 12 lanes; no word after an empty slot |
-| `sram_a`, `sram_b` | no setup or hold violation, no access protocol error, no bus contention, no unknown control, address or write data, no read of an unwritten word, and both reads and writes seen |
+| `sram_a`, `sram_b` | no setup or hold violation, no access protocol error, no bus contention, no unknown control, address or write data, no unwritten word on the bus, at most three reads per sclk reset whose data oe_n leaves disabled, and both reads and writes seen |
 | `status` | STATUS at the end shows the timer locked, commit not busy, no refused or late commit and all four PLLs locked |
 | `settings` | every settings write was sent |
 | `completion` | every expected sector frame was received before the time-out |
 | `frame_order` | sector frames arrive in frame order and sector order 0 to 5, without gaps, and every cluster word carries its frame's sector |
-| `words` | every received sector frame equals the expected one (see below) |
+| `words` | every received sector frame equals the expected one, or is accepted in an event window (see below) |
 | `hold` | at most eight character periods carry words after each rise of hold |
+| `overflow` | (long hold) every sector has overflowed frames, and their end-of-frame words carry no flag or mask bit that none of the sector's overflowed frames has in the model |
 | `soft_reset` | SOFT_RESET reads back what was written, read as the first access after each write |
+| `rclk_reset` | the registers read as the rclk reset requires, and the ID reads after the resets are ignored or taken as below |
 | `drift_out` | the drifted link counts more realignments at the end than before the drift, and is aligned |
 | `reset_x` | (Icarus only) no lane, forwarded clock, SRAM clock or control output and no MISO value is unknown after the settle time |
 
@@ -56,20 +61,35 @@ The receiver samples each lane 1,250 ps after every edge of the forwarded clock,
 
 ## SRAM model
 
-Pin times are those at the FPGA. Read data appear tCO plus two board traces (4.3 ns) after edge `k + 2` and stay tOH plus two traces (2.2 ns) after edge `k + 3`. Write data and gw_n are taken at edge `k + 1`. Inputs are taken at their value before the edge, and a change in the same time step as the edge is not a hold violation, because zero-delay RTL launches its outputs there. The setup and hold checks therefore catch only gross errors, and the interface budget covers the rest. The model drives DQ only while oe_n is low and read data are due. It flags oe_n low without read data, oe_n high while data are due, write data while it drives, gw_n low without an access, and write data less than two edges after read data (one idle edge between). Memory is an associative array in Verilator and a full array in Icarus.
+Pin times are those at the FPGA. Read data appear tCO plus two board traces (4.3 ns) after edge `k + 2` and stay tOH plus two traces (2.2 ns) after edge `k + 3`. Write data and gw_n are taken at edge `k + 1`. Inputs are taken at their value before the edge, and a change in the same time step as the edge is not a hold violation, because zero-delay RTL launches its outputs there. The setup and hold checks therefore catch only gross errors, and the interface budget covers the rest. The model drives DQ only while oe_n is low and read data are due. It flags oe_n low without read data, write data while it drives, gw_n low without an access, and write data less than two edges after read data (one idle edge between). Memory is an associative array in Verilator and a full array in Icarus.
+
+oe_n is asynchronous at the device, so a read whose data oe_n leaves disabled does nothing at the pins. The model counts such reads instead of flagging them, and it flags a read of an unwritten address only when the word reaches the bus. The summary then applies the rule of the interface note. An sclk reset drives the control pins and oe_n high from its assertion on, which cuts the accesses in flight. A write whose address edge has passed becomes a read of its never-written address, and reads lose their data window. At most three accesses per device can be in flight at that moment, so `sram_a` and `sram_b` allow three reads without enabled data per sclk reset and none otherwise.
 
 ## Directed events
 
-These runs use plusargs and compare structurally. A sector frame that differs from the model is accepted only when its frame lies in an event window (from 100 µs before the event to 100 µs after it, set by `+window_before_us` and `+window_after_us`) and its end-of-frame word has lost sync, lost lock or overflow set. The order check still requires every frame number once per sector.
+These runs use plusargs and compare structurally. A sector frame that differs from the model is accepted only when its frame lies in an event window (from 100 µs before the event to 100 µs after it, set by `+window_before_us` and `+window_after_us`) and its end-of-frame word has lost sync, lost lock or overflow set. A long hold opens a hold window with a tighter rule (see Long hold), and an rclk reset opens none. The order check still requires every frame number once per sector.
 
 | Plusarg | Event |
 |---|---|
-| `+soft_reset=<domain>@<start us>[:<length us>]` | SOFT_RESET bit of wclk, wclk_r, sclk or mclk, default length 4 µs |
-| `+hold=<start us>:<length us>[:long]` | hold pulse, `long` opens an event window for a hold beyond the queue fill |
+| `+soft_reset=<domain>@<start us>[:<length us>]` | SOFT_RESET bit of wclk, wclk_r, sclk or mclk, default length 4 µs, or `rclk@<start us>` (see below) |
+| `+rclk_access_ns=<list>` | delays of the ID read after each rclk reset, default `400,840,880,920,960,1000` |
+| `+hold=<start us>:<length us>[:long]` | hold pulse, `long` opens a hold window for a hold beyond the queue fill |
 | `+drift_out=<link>@<start us>:<ps per us>:<total ps>` | one-way phase drift of one link |
 | `+stop_us=<n>` | short run, output and status checks are not run |
 | `+timeout_us`, `+drain_us`, `+progress_us` | run control |
 
-A hold longer than the queue fill needs a smaller queue. The testbench passes `QUEUE_WORDS` to `barwing_top` when `TBTOP_QUEUE_WORDS` is defined (`TBTOP_DEFINES=-DTBTOP_QUEUE_WORDS=4096`), so the top level must have that parameter.
+An access in the first cycle after a reset of wclk, wclk_r, sclk or mclk is approached by continuous link traffic and by the SPI read that follows each SOFT_RESET write, because the release of a domain reset is not visible at the pins.
 
-The rclk domain has no SOFT_RESET bit, so its reset alone cannot be driven from the pins. An access in the first cycle after a reset is approached by continuous link traffic and by the SPI read that follows each SOFT_RESET write, because the release of a domain reset is not visible at the pins.
+### Long hold
+
+A hold longer than the queue fill needs a smaller queue. The testbench passes `QUEUE_WORDS` to `barwing_top` when `TBTOP_QUEUE_WORDS` is defined (`TBTOP_DEFINES=-DTBTOP_QUEUE_WORDS=256`), so the top level must have that parameter. Which frames overflow depends on the timing of the FIFOs and matchers behind the queue, which the model does not know, so the expected words are those of a run without overflow. Inside a hold window a sector frame that differs from the model is accepted only as its end-of-frame word alone, with the overflow flag set and the frame number, sector, flags and mask of the model frame kept. A merged run can add the flag and mask bits of its other frames, and the `overflow` check requires that every such bit belongs to an overflowed frame of the same sector. The order check still requires every frame number once per sector.
+
+`tbtop-hold-long` sends 60 frames at full link load with 256-word queues and holds from 95 µs for 85 µs. A sector's queue with the FIFOs and the matcher behind it takes about 46 full-load frames (in a hold over the whole case, frame 1326 was the first to overflow), so the queues fill near the end of the hold. Because full load exceeds the output payload, frames keep overflowing after it, and admitted frames alternate with overflow runs. The run ends with 32 overflowed sector frames in 22 stretches (frames 1327 to 1339) and takes about 60 s, plus about 85 s for its own build.
+
+### rclk reset
+
+`+soft_reset=rclk@<start>` writes SOFT_RESET bit 4, which resets rclk for 16 cycles. The data path must not see it, so it opens no event window and the comparison stays exact. Before the reset the testbench writes SPY_CONTROL, SPY_SELECT and SPY_ADDRESS, writes the staged CLUSTER_MAX with its staged value (refused while a commit is busy) and reads STATUS. STATUS must show busy and refused when the case's commit names a frame more than two slots ahead. After it the registers must read as the interface note requires: STATUS locked with busy, refused and late clear, SOFT_RESET, SPY_SELECT and SPY_ADDRESS 0, FRAME at the current slot, and COMMIT, SPY_CONTROL and the staged CLUSTER_MAX as written.
+
+The reset is repeated once for each delay of `+rclk_access_ns`, each followed by an ID read whose cs_n falls that long after the last rising SCK edge of the SOFT_RESET word. The write lands 120 to 160 ns after that edge and the release follows 19 rclk cycles later (16 and three for the reset synchroniser), at 880 to 920 ns. The default delays step by one rclk period across the release, so one read starts in its first cycle. Every read must give the ID or 0 (ignored), never be taken below 800 ns, always be taken from 1,000 ns on, and never be ignored after an earlier one was taken. The free range starts two cycles before the earliest release, because the cs_n synchroniser keeps running through the reset and a cs_n that falls that late is first seen after it.
+
+The case `reset_rclk` commits new matcher windows for frame 0x328 (period 40), and the first reset comes at about 135 µs, while the commit is busy. The data domains must still switch at that frame, which the exact comparison shows. In the run the release came 902 ns after the SCK edge, the reads at 400 and 840 ns were ignored and those from 880 ns on were taken. The later resets fall after the last frame of the case.
