@@ -2,6 +2,7 @@
 module cdc_fifo #(
   parameter  int WIDTH = 36,
   parameter  int DEPTH = 512,
+  parameter  bit OUTPUT_STAGE = 1'b1,   // register after the memory output
   localparam int ADDR  = $clog2(DEPTH)
 ) (
   input  logic             wr_clk,
@@ -92,9 +93,6 @@ module cdc_fifo #(
   );
 
   assign rd_stored = from_gray(wr_gray_seen) - rd_pointer;
-  assign fetch     = rd_active && rd_stored != '0 && (!rd_held || rd_ready);
-  assign rd_valid  = rd_active && rd_held;
-  assign rd_count  = rd_active ? rd_stored + (ADDR + 1)'(rd_held) : '0;
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
@@ -106,15 +104,59 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge rd_clk or posedge rd_rst) begin
-    if (rd_rst)          rd_held <= 1'b0;
-    else if (!rd_active) rd_held <= 1'b0;
-    else if (fetch)      rd_held <= 1'b1;
-    else if (rd_ready)   rd_held <= 1'b0;
-  end
+  if (OUTPUT_STAGE) begin : g_output_stage
+    // A block RAM output takes over 4 ns after the clock, so the word moves into a fabric
+    // register before any logic sees it. rd_count counts the stored words only once the
+    // memory output holds one, so that a count of two still promises a word in the cycle
+    // after a read.
+    logic             memory_held;
+    logic             move;
+    logic [WIDTH-1:0] memory_data;
 
-  always_ff @(posedge rd_clk) begin
-    if (fetch) rd_data <= memory[rd_pointer[ADDR-1:0]];
+    assign move     = memory_held && (!rd_held || rd_ready);
+    assign fetch    = rd_active && rd_stored != '0 && (!memory_held || move);
+    assign rd_valid = rd_active && rd_held;
+    assign rd_count = !rd_active ? '0
+                    : memory_held ? rd_stored + (ADDR + 1)'(rd_held) + (ADDR + 1)'(1)
+                    : (ADDR + 1)'(rd_held);
+
+    always_ff @(posedge rd_clk or posedge rd_rst) begin
+      if (rd_rst) begin
+        memory_held <= 1'b0;
+        rd_held     <= 1'b0;
+      end else if (!rd_active) begin
+        memory_held <= 1'b0;
+        rd_held     <= 1'b0;
+      end else begin
+        if (fetch)     memory_held <= 1'b1;
+        else if (move) memory_held <= 1'b0;
+        if (move)          rd_held <= 1'b1;
+        else if (rd_ready) rd_held <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (fetch) memory_data <= memory[rd_pointer[ADDR-1:0]];
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (move) rd_data <= memory_data;
+    end
+  end else begin : g_memory_output
+    assign fetch    = rd_active && rd_stored != '0 && (!rd_held || rd_ready);
+    assign rd_valid = rd_active && rd_held;
+    assign rd_count = rd_active ? rd_stored + (ADDR + 1)'(rd_held) : '0;
+
+    always_ff @(posedge rd_clk or posedge rd_rst) begin
+      if (rd_rst)          rd_held <= 1'b0;
+      else if (!rd_active) rd_held <= 1'b0;
+      else if (fetch)      rd_held <= 1'b1;
+      else if (rd_ready)   rd_held <= 1'b0;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (fetch) rd_data <= memory[rd_pointer[ADDR-1:0]];
+    end
   end
 
 endmodule

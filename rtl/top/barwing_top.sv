@@ -93,7 +93,7 @@ module barwing_top
 
       // Characters cross as a stream, so the frame checker sees the same sequence as on the
       // left. The FIFO never fills because both sides run from one reference.
-      cdc_fifo #(.WIDTH(10), .DEPTH(16)) crossing (
+      cdc_fifo #(.WIDTH(10), .DEPTH(16), .OUTPUT_STAGE(1'b0)) crossing (
         .wr_clk(wclk_r), .wr_rst(wclk_r_rst), .wr_valid(side_valid), .wr_ready(),
         .wr_data({side_error, side_k, side_data}), .wr_space(), .wr_flushed(),
         .rd_clk(wclk), .rd_rst(wclk_rst), .rd_valid(fifo_valid), .rd_ready(1'b1),
