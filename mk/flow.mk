@@ -3,6 +3,7 @@
 RTL_FILES    := $(shell sed -e 's/\#.*//' rtl/files.f)
 LPF          := constraints/board.lpf
 TIMING_LPF   := constraints/timing.lpf
+FLOORPLAN    := constraints/floorplan.py
 ECP5_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DEVICE_ARGS  := --85k --package CABGA554 --speed 8
 SEED         ?= 1
@@ -27,10 +28,12 @@ pack: synth
 pnr: synth
 	$(MAKE) pnr-only SEED=$(SEED)
 
+# router2 does not converge on this design, router1 does.
 pnr-only:
-	$(STAGE) --name pnr-seed$(SEED) --inputs $(NETLIST) $(LPF) $(TIMING_LPF) -- sh -c ' \
+	$(STAGE) --name pnr-seed$(SEED) --inputs $(NETLIST) $(LPF) $(TIMING_LPF) $(FLOORPLAN) -- sh -c ' \
 	  nextpnr-ecp5 $(DEVICE_ARGS) --lpf $(LPF) --lpf $(TIMING_LPF) --json $(NETLIST) \
-	    --placer static --parallel-refine --threads $(PNR_THREADS) --router router2 --seed $(SEED) --detailed-timing-report --report $$OUT/report.json --write $$OUT/routed.json \
+	    --pre-place $(FLOORPLAN) --placer static --parallel-refine --threads $(PNR_THREADS) \
+	    --router router1 --seed $(SEED) --detailed-timing-report --report $$OUT/report.json --write $$OUT/routed.json \
 	    --textcfg $$OUT/barwing.config --log $$OUT/nextpnr.log --quiet'
 
 pnr-seeds: synth

@@ -5,8 +5,8 @@ REPORTS_OUT   := $(BUILD)/reports
 REPORTS_RUN    = $(BUILD)/pnr-seed$(SEED)/latest
 REPORTS_SEEDS  = $(foreach seed,$(SEED) $(filter-out $(SEED),$(SEEDS)),$(BUILD)/pnr-seed$(seed)/latest)
 
-# sclk_shift trails sclk by 2.67 ns, which leaves 5.33 ns to move read data into sclk
-REPORTS_SHIFT_PATH ?= 5.33
+# sclk_shift trails sclk by 4.0 ns, which leaves 4.0 ns to move read data into sclk
+REPORTS_SHIFT_PATH ?= 4.0
 
 .PHONY: report-timing report-timing-seeds report-picture report-crossings
 

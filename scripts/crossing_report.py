@@ -159,10 +159,22 @@ class Netlist:
         if kind in ("IOLOGIC", "SIOLOGIC"):
             if (port.startswith("RXDATA") or port == "INFF") and connected("CLK"):
                 return "register", self.clock_of(cell_name, "CLK")
-            return "comb", None
+            # The delay line's flag follows its MOVE pulses, and the other outputs carry pad data.
+            if port == "CFLAG":
+                return "async", None
+            return "pin", None
         if kind == "TRELLIS_IO":
             return "pin", None
         return "async", None
+
+    def read_clocks(self, cell_name):
+        cell = self.cells[cell_name]
+        found = set()
+        for port in READ_ADDRESS:
+            for bit in cell.get("connections", {}).get(port, []):
+                if isinstance(bit, int):
+                    found |= set(self.sources(bit))
+        return found
 
     def input_ports(self, cell_name, output_port):
         cell = self.cells[cell_name]
@@ -284,8 +296,11 @@ def classify(netlist, destination, port, capture, kind, files, example, source_c
     if cell["type"] == "TRELLIS_FF" and port in ("DI", "M"):
         if (destination_file in SYNC_FILES or name == "meta") and netlist.is_first_stage(destination, capture):
             return "sync_bit", True
+        # A LUT RAM whose read address comes from registers of the capture clock is a FIFO
+        # memory read, whatever name synthesis gave the capture register.
         if kind == "memory" and (destination_file == "cdc_fifo.sv" or
-                                 destination.startswith(instance(example) + ".")):
+                                 destination.startswith(instance(example) + ".") or
+                                 netlist.read_clocks(example) == {("register", capture)}):
             return "cdc_fifo memory", True
         if (destination_file == "bus_handshake.sv" and files == {"bus_handshake.sv"} or
                 name == "dst_data" and signal(example) == "held"):

@@ -42,11 +42,18 @@ def main():
         with open(out / "stage.log", "w") as log:
             result = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT)
         if result.returncode != 0:
+            # latest still points at a failed run, so that its reports can be read, but
+            # without done it is never taken as up to date.
+            link_latest(latest, key)
             tail = (out / "stage.log").read_text(errors="replace").splitlines()[-30:]
             print("\n".join(tail))
             sys.exit(f"stage {args.name}: failed ({result.returncode}), log in {out}/stage.log")
         (out / "done").write_text(key + "\n")
         print(f"stage {args.name}: built ({key})")
+    link_latest(latest, key)
+
+
+def link_latest(latest, key):
     if latest.is_symlink() or latest.exists():
         latest.unlink()
     latest.symlink_to(key)

@@ -107,6 +107,72 @@ is about half its target. A floorplan that keeps each sector's receivers, cluste
 together on its side, the matchers along the multiplier rows as the plan asks, and a further
 area cut of the frame timer, framer and buffer managers are the next steps.
 
+## Run 4: block RAMs and multipliers on fixed sites, first complete route
+
+Same netlist as run 3. We ran five variants side by side, three threads each, and read the
+router2 congestion maps (`--router2-heatmap`) of the failing ones.
+
+| Variant | Placement wire length | Routing |
+|---|---|---|
+| static placer, router1, seed 1 | 528,751 | 129,000 arcs left after 38 minutes, stopped |
+| static placer, router2, seed 2 | 535,078 | overuse 15,563 at iteration 9, stopped |
+| HeAP, `--placer-heap-beta 0.75`, router2 | 595,095 | overuse 13,728 at iteration 10, then rising, stopped |
+| floorplan, router2, seed 1 | 467,546 | overuse 1,920 at iteration 26, 4,130 at 40, stopped |
+| floorplan, router1, seed 1 | 467,546 | routed in 2,092 s |
+
+The congestion maps of the unplanned runs put nearly all overuse in one patch in the middle of
+the die (X 50 to 100, Y 39 to 54), where the sector path, the frame timer and the register
+status crossings met, and the placer had scattered the block RAMs of each unit over all four
+rows. The floorplan (`constraints/floorplan.py`, first version) fixes all 174 block RAMs and 48
+multipliers to sites by unit and side. It cut the placement wire length by 12 % and the
+overuse by a factor of eight. router1 then finished; router2 did not, so the flow now uses
+router1.
+
+```
+Info: Routing complete.
+Info: Router1 time 2092.29s
+Info: Max frequency for clock '$glbnet$wclk_r': 116.46 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock   '$glbnet$wclk': 72.25 MHz (FAIL at 100.00 MHz)
+ERROR: Max frequency for clock   '$glbnet$mclk': 80.61 MHz (FAIL at 90.00 MHz)
+Info: Max frequency for clock   '$glbnet$rclk': 86.50 MHz (PASS at 25.00 MHz)
+ERROR: Max frequency for clock   '$glbnet$sclk': 77.14 MHz (FAIL at 125.00 MHz)
+```
+
+| Clock | Target (MHz) | Routed (MHz) | Hold slack (ns) |
+|---|---|---|---|
+| wclk | 100 | 72.25 | 0.407 |
+| wclk_r | 100 | 116.46 | 0.407 |
+| sclk | 125 | 77.14 | 0.407 |
+| mclk | 90 | 80.61 | 0.407 |
+| rclk | 25 | 86.50 | 0.407 |
+
+Hold is from `scripts/timing_report.py` (Trellis hold figures against nextpnr's earliest
+arrivals), and every crossing passed `scripts/crossing_report.py` with sclk_shift to sclk
+bounded at 4.0 ns (1.59 ns routed). The report scripts needed two fixes on this first routed
+netlist: the I/O logic cells of the link inputs were walked as logic and formed a loop, and
+the LUT RAM reads of the right links' FIFOs were flagged as unsynchronised because synthesis
+had named their capture registers after the frame checker. Both now follow the netlist
+structure.
+
+Each failing clock's critical path starts at a block RAM output, which is valid 4.26 ns after
+the clock, and then crosses the die into logic:
+
+```
+wclk:  output_fifo[4].crossing.memory DOB17  4.26 ns, then 2.36 ns to the framer at (73,85)
+       and 2.04 ns more to (24,83); 5.91 ns logic, 7.93 ns routing, 13.84 ns in all
+mclk:  read_fifo[3].crossing.memory DOB17    4.26 ns, then the matcher's frame decode;
+       5.88 ns logic, 6.52 ns routing
+sclk:  frame_fifo[2].crossing.memory DOB17   4.26 ns, 2.22 ns from (31,46) to the buffer
+       manager at (32,13), its header decode and commit, then 2.08 ns to (39,55);
+       5.52 ns logic, 7.44 ns routing
+```
+
+Fix for the next run: the crossing FIFOs move each word from the block RAM into a fabric
+register before any logic sees it (one cycle more latency), and the second floorplan puts
+every crossing FIFO next to its reader: output FIFOs beside the framer, frame FIFOs 0 to 2
+at the top next to SRAM A's controller, frame FIFOs 3 to 5 beside SRAM B, read FIFOs 0 to 2
+one row nearer SRAM A.
+
 ## Placement picture
 
 `runs/placement.png` is drawn by `scripts/placement_picture.py` from a placement-only run of the
