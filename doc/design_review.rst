@@ -50,9 +50,13 @@ First review
      - Matchers beside multiplier columns that do not exist, since the 85F
        has three multiplier rows.
      - medium
-     - Matchers as bands along the rows, two per row.
-     - Out-of-context matcher run (``runs/ooc-matcher.md``), placement
-       picture of the full design.
+     - Matchers as bands along the rows. The block RAMs do not leave room
+       for two per row (``doc/floorplan.rst``), so all six sit along the
+       lowest row with their stores below it, and the clusterers take the
+       ends of the upper rows on their own side.
+     - Out-of-context matcher run (``runs/ooc-matcher.md``), floorplan in
+       ``constraints/floorplan.py``, routed runs and placement picture in
+       ``runs/pnr-full.md``.
    * - DR-5
      - With hybrid 5 lost, the end-of-frame word cannot tell which sector
        lost a layer.
@@ -75,8 +79,9 @@ First review
      - high
      - Overflow runs written as one record, expanded by the framer into one
        flagged end-of-frame word per frame.
-     - Murphi queue models (``make model``), buffer manager unit testbench.
-       Top-level hold beyond the queue fill: open.
+     - Murphi queue models (``make model``), buffer manager unit testbench,
+       top-level hold of 85 µs beyond the fill of 256-word queues
+       (``tbtop-hold-long``, case ``hold_long``).
    * - DR-8
      - A routing table written in mid-frame gives one frame's copies two
        tables, and matchers thousands of frames behind use new windows.
@@ -92,14 +97,15 @@ First review
        to the next frame start, the framer reports every skipped frame.
      - CDC unit testbench, Murphi reset rules, top-level soft reset of
        wclk, wclk_r, sclk and mclk in mid-traffic (``tbtop-reset-*``, case
-       ``resets``). rclk alone is not run: open.
+       ``resets``), rclk alone with an SPI access in the first cycles
+       after each release (``tbtop-reset-rclk``, case ``reset_rclk``).
    * - DR-10
      - One PLL cannot drive both edge clocks.
      - medium
      - Four PLLs, one edge clock and CLKDIVF per side, a per-link FIFO from
        wclk_r.
-     - Placement of the four PLLs on their corners (``runs/pnr-full.md``),
-       clock plan in ``doc/clocks.rst``. Routed clock report: open.
+     - Placement of the four PLLs on their corners and routed clock
+       reports (``runs/pnr-full.md``), clock plan in ``doc/clocks.rst``.
    * - DR-11
      - The SVT layout leaves 62 characters and 31 pairs, at most 11
        clusters, not the 34 pairs assumed.
@@ -184,7 +190,7 @@ Found while writing the specification
        cannot come from the same pins.
      - medium
      - The ULC PLL sends a 40 MHz copy (CLKOS2) to the other three PLLs.
-     - Placement of the four PLLs (``runs/pnr-full.md``); routing open.
+     - Placement and routing of the four PLLs (``runs/pnr-full.md``, run 4).
    * - S-2
      - Six clusters per hybrid plus a tracklet per track fills the output to
        0.78 at the average, against the requirements' two thirds.
@@ -201,3 +207,33 @@ Found while writing the specification
        cycles (83 and 212 mean) in 2,137 cells per matcher.
      - ``runs/ooc-matcher.md``, ``make model-figures``, matcher comparison
        with the model.
+
+Found while routing
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P-1
+     - Without fixed sites the placer scatters each unit's block RAMs over
+       all four rows and crowds the middle of the die, and neither router
+       finishes at 82 % of the logic cells.
+     - high
+     - Block RAM and multiplier sites by unit and side
+       (``doc/floorplan.rst``), router1.
+     - Run 4 in ``runs/pnr-full.md``: routed in 35 minutes.
+   * - P-2
+     - A block RAM output is valid 4.26 ns after the clock, and each failing
+       clock's critical path starts at one in a crossing FIFO and crosses the
+       die into logic.
+     - high
+     - A fabric register after the block RAM of every crossing FIFO, and
+       each FIFO placed next to its reader.
+     - CDC unit testbench and top-level cases; routed figures in
+       ``runs/pnr-full.md``.

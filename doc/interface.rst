@@ -749,8 +749,10 @@ sclk
    * - SRAM
      - ``ce_n``, ``adsc_n``, ``gw_n``, ``oe_n`` high and DQ released from
        the assertion on. A write whose control pins change asynchronously
-       may store a wrong word, which is harmless because the queues restart
-       empty. The clock keeps running.
+       may store a wrong word, and a write cut after its address edge
+       becomes a read, which is harmless because the queues restart empty.
+       Up to three accesses per SRAM are cut, and their read data are never
+       enabled onto DQ. The clock keeps running.
      - the first access may start at the first sclk edge after the release
    * - lanes
      - sector frames already in the output FIFOs leave
@@ -773,9 +775,8 @@ the release, which then leaves as a skipped frame too.
 rclk
 ~~~~
 
-The specification resets rclk alone by SOFT_RESET bit 4 for 16 rclk cycles.
-The RTL does not implement that bit, so rclk resets only with the board
-reset or with wclk on a ULC loss of lock.
+SOFT_RESET bit 4 resets rclk alone for 16 rclk cycles. rclk also resets with
+the board reset and, with wclk, on a ULC loss of lock.
 
 .. list-table::
    :header-rows: 1
@@ -787,10 +788,10 @@ reset or with wclk on a ULC loss of lock.
    * - SPI
      - MISO driven 0 while ``spi_cs_n`` is low, no transaction taken
      - a transaction already under way is ignored to its end. A
-       transaction whose ``spi_cs_n`` falls within the first two rclk
-       cycles may be taken or ignored (free), later ones are taken. As
-       built, the slave starts counting command bits in mid-transaction
-       (open point).
+       transaction whose ``spi_cs_n`` falls within two rclk cycles of the
+       release, before or after it, may be taken or ignored (free), because
+       the ``spi_cs_n`` synchroniser runs through the reset. Later ones are
+       taken.
    * - registers
      - not accessible
      - SOFT_RESET reads 0, which releases any domain it held. SPY_SELECT,
@@ -827,10 +828,6 @@ meets it less well than it should.
    * - ``register_bus.sv``
      - FRAME, STATUS ``[0]`` and LINK_STATUS show their last values while
        wclk is in reset, so software cannot see the reset there.
-   * - ``sram_phy.sv``, sclk reset
-     - an sclk reset can cut an SRAM access under way, so the SRAM sees oe_n
-       rise while read data are due. No frame is lost beyond those the reset
-       loses anyway.
    * - ``sram_phy.sv``
      - the pin registers start at zero before sclk runs, so ce_n, adsc_n and
        gw_n are low for a moment at start-up and address 0 can be accessed
