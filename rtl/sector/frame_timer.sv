@@ -68,6 +68,19 @@ module frame_timer
     for (int h = 0; h < HYBRIDS; h++)
       recent[h] = seen[h] && age[h] <= 8'(RECENT);
 
+  // RECENT SET CHANGES
+  // A round whose candidates were counted on both sides of a header turning recent or stale
+  // mixes two instants, so that a tie can read as one larger group. Such a round never makes
+  // a fallback load, and the next round counts a settled set.
+  logic [HYBRIDS-1:0] recent_last, recent_earlier;
+  logic               recent_moved;
+
+  always_ff @(posedge clk) begin
+    recent_last    <= recent;
+    recent_earlier <= recent_last;
+    recent_moved   <= |(recent_last ^ recent_earlier);
+  end
+
   // AGREEMENT SCAN
   // One candidate per cycle, 24 cycles a round. For each candidate the scan counts its rank,
   // the recent headers with its number that arrived no later than it. The candidate of rank
@@ -136,6 +149,7 @@ module frame_timer
   logic [15:0] group_number;
   logic [7:0]  group_age;
   logic        group_tie;
+  logic        group_moved;           // the recent set changed during the round
 
   logic        complete_found_next;
   logic [15:0] complete_number_next;
@@ -144,6 +158,7 @@ module frame_timer
   logic [15:0] group_number_next;
   logic [7:0]  group_age_next;
   logic        group_tie_next;
+  logic        group_moved_next;
 
   always_comb begin
     complete_found_next  = complete_found;
@@ -173,6 +188,7 @@ module frame_timer
           group_age_next = stage_c_age;
       end
     end
+    group_moved_next = group_moved || recent_moved;
   end
 
   always_ff @(posedge clk) begin
@@ -180,6 +196,7 @@ module frame_timer
       complete_found <= 1'b0;
       group_size     <= 5'd0;
       group_tie      <= 1'b0;
+      group_moved    <= 1'b0;
       complete_age   <= 8'd0;
       group_age      <= 8'd0;
     end else begin
@@ -190,6 +207,7 @@ module frame_timer
       group_number    <= group_number_next;
       group_age       <= group_age_next + 8'd1;
       group_tie       <= group_tie_next;
+      group_moved     <= group_moved_next;
     end
   end
 
@@ -212,7 +230,7 @@ module frame_timer
     round_found        <= complete_found_next;
     round_number       <= complete_number_next;
     round_age          <= complete_age_next + 8'd1;
-    round_fallback     <= group_size_next >= 5'd2 && !group_tie_next;
+    round_fallback     <= group_size_next >= 5'd2 && !group_tie_next && !group_moved_next;
     round_group_number <= group_number_next;
     round_group_age    <= group_age_next + 8'd1;
   end

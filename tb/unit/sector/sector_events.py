@@ -175,7 +175,8 @@ def model_case(directory):
     for period, address, value in writes:
         if address == ADDRESS_COMMIT:
             staged = Timeline([item for item in writes if item[0] <= period]).at(value)
-            case.event(START + FRAME_CYCLES * period, settings_text(staged, value))
+            # writes before frame 0 are in place from the first cycle
+            case.event(max(0, START + FRAME_CYCLES * period), settings_text(staged, value))
 
     with open(os.path.join(directory, "sector_frames.txt")) as handle:
         for line in handle:
