@@ -39,8 +39,8 @@ module cdc_fifo #(
 
   logic [WIDTH-1:0] memory [DEPTH];
 
-  logic [ADDR:0] wr_pointer, wr_gray, wr_gray_seen, wr_used;
-  logic [ADDR:0] rd_pointer, rd_gray, rd_gray_seen, rd_stored;
+  logic [ADDR:0] wr_pointer, wr_gray, wr_gray_seen, wr_seen, wr_used;
+  logic [ADDR:0] rd_pointer, rd_gray, rd_gray_seen, rd_seen, rd_stored;
   logic          wr_request, wr_acknowledge, wr_clear, wr_active, write;
   logic          rd_request, rd_acknowledge, rd_clear, rd_active, fetch;
   logic          rd_held;
@@ -48,7 +48,7 @@ module cdc_fifo #(
   // WRITE SIDE
   cdc_flush wr_flush (
     .clk(wr_clk), .rst(wr_rst),
-    .own_zero(wr_pointer == '0), .other_zero(rd_gray_seen == '0),
+    .own_zero(wr_pointer == '0), .other_zero(rd_gray_seen == '0 && rd_seen == '0),
     .other_request(rd_request), .other_acknowledge(rd_acknowledge),
     .request(wr_request), .acknowledge(wr_acknowledge),
     .clear(wr_clear), .active(wr_active), .flushed(wr_flushed)
@@ -58,9 +58,13 @@ module cdc_fifo #(
     .clk(wr_clk), .rst(1'b0), .async_in(rd_gray), .sync_out(rd_gray_seen)
   );
 
-  assign wr_used  = wr_pointer - from_gray(rd_gray_seen);
+  // The partner pointer is converted to binary a cycle late, which keeps the Gray decode
+  // out of the paths to the writer's logic and only ever understates the free space.
+  always_ff @(posedge wr_clk) rd_seen <= from_gray(rd_gray_seen);
+
+  assign wr_used  = wr_pointer - rd_seen;
   assign wr_ready = wr_active && !wr_used[ADDR];
-  assign wr_space = wr_active ? (ADDR + 1)'(DEPTH) - wr_used : '0;
+  assign wr_space = wr_active ? {~rd_seen[ADDR], rd_seen[ADDR-1:0]} - wr_pointer : '0;
   assign write    = wr_valid && wr_ready;
 
   // Pointers have no reset. They are cleared by the handshake, so a reset
@@ -82,7 +86,7 @@ module cdc_fifo #(
   // READ SIDE
   cdc_flush rd_flush (
     .clk(rd_clk), .rst(rd_rst),
-    .own_zero(rd_pointer == '0), .other_zero(wr_gray_seen == '0),
+    .own_zero(rd_pointer == '0), .other_zero(wr_gray_seen == '0 && wr_seen == '0),
     .other_request(wr_request), .other_acknowledge(wr_acknowledge),
     .request(rd_request), .acknowledge(rd_acknowledge),
     .clear(rd_clear), .active(rd_active), .flushed(rd_flushed)
@@ -92,7 +96,9 @@ module cdc_fifo #(
     .clk(rd_clk), .rst(1'b0), .async_in(wr_gray), .sync_out(wr_gray_seen)
   );
 
-  assign rd_stored = from_gray(wr_gray_seen) - rd_pointer;
+  always_ff @(posedge rd_clk) wr_seen <= from_gray(wr_gray_seen);
+
+  assign rd_stored = wr_seen - rd_pointer;
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin

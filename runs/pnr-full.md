@@ -173,12 +173,44 @@ every crossing FIFO next to its reader: output FIFOs beside the framer, frame FI
 at the top next to SRAM A's controller, frame FIFOs 3 to 5 beside SRAM B, read FIFOs 0 to 2
 one row nearer SRAM A.
 
+## Run 5: FIFO output registers and the second floorplan, four seeds
+
+Netlist of commit 2ca60f3 (crossing FIFOs with an output register; 68,915 logic cells, 82 %),
+floorplan of commit d4843d4, `make pnr-seeds` (seeds 1 to 4, router1, side by side with three
+threads each). Every seed routed, in 31 to 40 minutes.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Run 4 |
+|---|---|---|---|---|---|---|
+| wclk | 100 | 83.22 | 87.73 | 85.51 | 88.83 | 72.25 |
+| wclk_r | 100 | 125.39 | 134.14 | 132.61 | 132.94 | 116.46 |
+| sclk | 125 | 105.67 | 103.25 | 99.97 | 102.03 | 77.14 |
+| mclk | 90 | 84.87 | 84.80 | 79.46 | 89.23 | 80.61 |
+| rclk | 25 | 105.20 | 105.74 | 106.72 | 108.68 | 86.50 |
+
+Hold slack is 0.327 ns or more on every clock and seed (`scripts/timing_report.py`).
+
+No path now starts at a block RAM output. On every seed the failing clocks' critical paths
+start at the synchronised Gray pointer of a crossing FIFO, pass its Gray-to-binary decode and
+the free-space subtraction, and end in the logic of the writer:
+
+```
+wclk seed 1: frame_fifo[3].crossing.rd_gray_sync.stable -> ... 2.58 ns from (119,65) to (124,24)
+             -> sectors.sector[3].merger.source CE; 3.64 ns logic, 8.38 ns routing, 12.02 ns
+mclk seed 1: output_fifo[5].crossing.rd_gray_sync.stable -> 2.00 ns from (47,87) to (82,87)
+             -> matcher[5].match.emit -> output_queue.fetch; 2.89 ns logic, 8.90 ns routing
+sclk seed 1: read_fifo[2].crossing.rd_gray_sync.stable -> free space -> buffer manager;
+             3.49 ns logic, 5.97 ns routing, 9.46 ns
+```
+
+Fix for the next run: the partner pointer is decoded into a register one cycle late. That
+only ever understates the free space and the stored count, and the flush handshake waits
+for the register to read zero too.
+
 ## Placement picture
 
-`runs/placement.png` is drawn by `scripts/placement_picture.py` from a placement-only run of the
-run-3 netlist (`nextpnr-ecp5 ... --placer static --parallel-refine --seed 1 --no-route`), which
-gave the same estimates as run 3. It shows why wclk suffers: the 24 receivers crowd the upper
-left although half their links enter on the right edge, the sector path (orange) spreads over
-the whole middle band, and the framer sits at the bottom left while its lanes leave on the left
-edge. The matchers (violet) take the top and bottom rather than bands along the three
-multiplier rows. A floorplan along these lines is the next run.
+`runs/placement.png` is drawn by `scripts/placement_picture.py` from the routed netlist of run 5,
+seed 1. The sector path (orange) fills the upper half with the receivers (blue) along both
+edges, the matchers (violet) lie in a band along the lowest multiplier row, the framer (brown)
+sits at the lower left by the lanes and SRAM B's controller (red) at the lower right by its
+pins, with SRAM A's along the top edge. Before the floorplan (run 3) the placer had put all 24
+receivers in the upper left and the matchers at the top and bottom.
