@@ -15,6 +15,7 @@ end-of-frame word per sector and frame leave on 12 LVDS lanes with a forwarded c
 | `doc/pins.rst` | the frozen pin and bank plan |
 | `doc/clocks.rst` | PLLs, clock domains, crossings and resets |
 | `doc/budgets.rst` | every rate and latency budget, derived and checked by the model |
+| `doc/floorplan.rst` | block RAM and multiplier sites and why they are where they are |
 | `doc/queue_protocol.rst` | the SRAM queue protocol and its Murphi models |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
 | `runs/` | records of the runs that decided something, failed ones too |
@@ -24,7 +25,7 @@ end-of-frame word per sector and frame leave on 12 LVDS lanes with a forwarded c
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog design, file list in `rtl/files.f` |
-| `constraints/` | board pin constraints and clock constraints |
+| `constraints/` | board pin constraints, clock constraints and the floorplan script |
 | `model/` | bit-exact Python model, case generator and figures |
 | `tb/` | top-level testbench, unit testbenches, I/O primitive models |
 | `formal/murphi/` | Murphi models of the queue protocol |
@@ -57,9 +58,9 @@ is never committed.
 
 ## Status
 
-Model figures are from commit 0ec0311 (`runs/model-figures.md`). Top-level simulation results are
-from the commit that adds the `resets` case, and each out-of-context and place-and-route figure names its run record in
-`runs/`.
+Model figures are from commit 0ec0311 (`runs/model-figures.md`). Top-level and unit simulation
+results are from commit 3959e2a. Place-and-route figures name their run in `runs/pnr-full.md`;
+run 5 used the netlist of commit 2ca60f3 and the floorplan of commit d4843d4.
 
 Met:
 
@@ -69,8 +70,15 @@ Met:
   full-size queues, six matchers, framer, register bus, every crossing) matches the model word
   for word in all six model cases (basic, DR-1 edges, lost links, pulled cable, full load,
   settings change) in Verilator with serial links, SRAM models and the lane receiver. A soft
-  reset of wclk, wclk_r, sclk or mclk alone in mid-traffic keeps every frame number once per
-  sector, with flagged words where data were lost (case `resets`).
+  reset of wclk, wclk_r, sclk, mclk or rclk alone in mid-traffic keeps every frame number once
+  per sector, with flagged words where data were lost (cases `resets` and `reset_rclk`), and a
+  hold beyond the fill of a reduced queue leaves every frame once per sector with the overflow
+  flag (case `hold_long`).
+- The whole device places and routes from `make pnr` with the committed floorplan, on four
+  seeds (run 5). Hold is met on every clock and seed (0.327 ns or more), wclk_r (125 to 134 MHz)
+  and rclk (105 to 109 MHz) are met, and every clock crossing is synchronised and within its
+  bound in the routed delays on all four seeds (run 5, `scripts/crossing_report.py`; read capture
+  from sclk_shift to sclk 1.43 to 1.72 ns against 4.0 ns).
 - Bit-exact model: matcher loop 83.0 cycles per sector frame at 1.5 times the average against
   180, 212.3 at full link load against 320, last frame of a 10 ms full-load burst 4.14 ms
   against 12 ms, latency at the average 4.8 µs against 100 µs, output fill 0.669 at the average
@@ -78,30 +86,31 @@ Met:
 - Queue protocol model-checked in Murphi, 3.4 M and 10.9 M states, eleven planted bugs caught
   (`runs/murphi.md`).
 - Unit testbenches written from the specification pass for the centroid, clusterer, frame
-  checker, receiver, matcher, buffer manager, framer, register bus and crossing library.
+  checker, receiver, sector path (including the timer's tie rule), matcher, buffer manager,
+  framer, register bus and crossing library.
 - Out of context, a third above the clock: link receiver 162 to 164 MHz, matcher 136 to 142 MHz,
   buffer manager 168 to 183 MHz, framer 135 and 144 MHz (`runs/ooc-*.md`).
 - Planted faults in `tests/mutations.csv` (a centroid constant, a frame-checker condition and a
   link I/O standard) are each caught in CI.
 
-Open (see Known issues): the whole device has not routed, so no clock is shown met.
+Open (see Known issues): wclk, sclk and mclk are not met on the whole device.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Whole device not routed, no clock met | Runs 1 and 2 at 90 and 91 % of the 83,640 logic cells did not route; the best placement estimates were wclk 65.5, wclk_r 99.1, sclk 75.6 and mclk 74.0 MHz (`runs/pnr-full.md`). After the sector path's area cut the design packs to 68,753 cells (82 %); that run had not finished. No routed timing, hold, crossing report or bitstream exists yet; a placement picture of run 3 is in `runs/placement.png`. |
-| Area above the plan | 68,753 logic cells against the requirements' estimate of 51,400. Sector path about 23,400 out of context against about 20,400 for the same units, receivers about 14,100 against 13,200, framer about 5,000 against 2,500, buffer managers about 6,100 against 3,000, frame timer about 4,150 against 1,200. |
+| wclk, sclk and mclk not met | Run 5, four seeds: wclk 83.2 to 88.8 MHz against 100, sclk 100.0 to 105.7 against 125, mclk 79.5 to 89.2 against 90. Every critical path starts at the synchronised Gray pointer of a crossing FIFO and runs through its decode and free-space logic into the writer (merger, matcher output queue, buffer manager), across the die where the FIFO sits by its reader. The decode is registered since commit 3959e2a; that netlist has not been routed yet (`runs/pnr-full.md`). |
+| Area above the plan | 68,915 logic cells (82 %) against the requirements' estimate of 51,400. Sector path about 23,400 out of context against about 20,400 for the same units, receivers about 14,100 against 13,200, framer about 5,000 against 2,500, buffer managers about 6,100 against 3,000, frame timer about 4,150 against 1,200. |
+| router2 does not converge | At 82 % of the logic cells router2's overuse falls to about 1,900 wires and then grows again even with the floorplan, so the flow uses router1 (31 to 40 minutes per seed). |
+| Floorplan departs from the architecture | The block RAMs do not leave room for two matchers per multiplier row, so all six lie along the lowest row (`doc/floorplan.rst`, review row DR-4). |
 | Sector path out of context 105 to 125 MHz against 133 MHz | Worst paths come from the spread of the frame timer and the 24 hybrid paths (`runs/ooc-cluster.md`). |
-| sclk reset cuts an SRAM access | At the reset the SRAM model sees a read of an unwritten address and oe_n high while read data are due. Every frame is still accounted for (`tbtop-reset-sclk`, listed in `tests/known_misses.txt`). |
-| Timer tie rule | Two equal groups of different frame numbers still load the timer as their last headers expire (`unit-sector`, listed). |
-| rclk reset alone and hold beyond the queue fill not run at top level | The testbench has no rclk reset or long-hold case in CI yet. |
 | SRAM sustained budget | 88.63 M accesses per second per device at full load if reads ran at the write rate, against 87.5 M. The output limits reads to 75.7 M in operation. |
-| Full-length runs, coverage, netlist smoke test, four-state run | Targets exist in `make release` but have not been run. |
+| Full-length runs, coverage, netlist smoke test, four-state run | Targets exist in `make release` but have not been run. The netlist smoke test needs a MULT18X18D simulation model that the repository does not have. |
 | Matcher late flag | The matchers have no late output, so the commit's late bit never comes from them. |
-| Hold timing | nextpnr-ecp5 does not analyse hold. `scripts/timing_report.py` computes it from the routed delays and the Trellis database, and has only been run on a test design. |
 | Out-of-context hold and port timing | Not analysed for any unit. |
 | Rule-1 timer load can be missed | If a group's header phases spread over nearly 200 cycles, only the 2 ms fallback loads the timer. |
+| Timer fallback postponed by a flapping link | A fallback round in which any header turns recent or stale never loads, so a link that does so in every round postpones the fallback. |
 | Merger deadline | A merger still busy at the next close misses that close without a flag; the worst case is estimated at 175 of 200 cycles and not measured. |
 | Stray SRAM access at start-up | The SRAM pin registers start at zero before sclk runs, so ce_n, adsc_n and gw_n are low for a moment and address 0 can be accessed once. Address 0 is written before it is read. |
 | Frame-number wrap in the framer at top level | The 32-bit gap rule is checked by the model test only; no RTL test drives a gap beyond 65,536 frames. |
+| rclk reset test reaches few frames | The five later rclk resets of `tbtop-reset-rclk` fall after the last frame of its case, because a model case holds at most 60 frames. |

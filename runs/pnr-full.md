@@ -187,7 +187,9 @@ threads each). Every seed routed, in 31 to 40 minutes.
 | mclk | 90 | 84.87 | 84.80 | 79.46 | 89.23 | 80.61 |
 | rclk | 25 | 105.20 | 105.74 | 106.72 | 108.68 | 86.50 |
 
-Hold slack is 0.327 ns or more on every clock and seed (`scripts/timing_report.py`).
+Hold slack is 0.327 ns or more on every clock and seed (`scripts/timing_report.py`), and
+`scripts/crossing_report.py` passes on every seed, with the read capture from sclk_shift to
+sclk at 1.43 to 1.72 ns against its 4.0 ns bound.
 
 No path now starts at a block RAM output. On every seed the failing clocks' critical paths
 start at the synchronised Gray pointer of a crossing FIFO, pass its Gray-to-binary decode and
