@@ -38,7 +38,7 @@ module buffer_manager
 );
 
   localparam int BATCH = 8;
-  localparam logic [19:0] BASE [3] = '{20'd0, 20'(QUEUE_WORDS), 20'(2 * QUEUE_WORDS)};
+  localparam logic [59:0] BASE = {20'(2 * QUEUE_WORDS), 20'(QUEUE_WORDS), 20'd0};  // queue 0 lowest
   localparam logic [18:0] WORDS = 19'(QUEUE_WORDS);
 
   // INPUT STATES, ONE-HOT BY BIT
@@ -240,7 +240,7 @@ module buffer_manager
 
   // SECTOR STATE
   function automatic logic [19:0] step(input logic [1:0] q, input logic [19:0] value);
-    return value == BASE[q] + 20'(QUEUE_WORDS - 1) ? BASE[q] : value + 20'd1;
+    return value == BASE[20*q +: 20] + 20'(QUEUE_WORDS - 1) ? BASE[20*q +: 20] : value + 20'd1;
   endfunction
 
   always_ff @(posedge clk or posedge rst) begin
@@ -252,9 +252,9 @@ module buffer_manager
         left[q] <= '0;
         last[q] <= 1'b1;
         fits[q] <= 1'b0;
-        tail[q] <= BASE[q];
-        commit_tail[q] <= BASE[q];
-        head[q] <= BASE[q];
+        tail[q] <= BASE[20*q +: 20];
+        commit_tail[q] <= BASE[20*q +: 20];
+        head[q] <= BASE[20*q +: 20];
         free[q] <= WORDS;
         ready[q] <= '0;
         ready_one[q] <= 1'b0;

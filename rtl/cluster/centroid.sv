@@ -21,20 +21,20 @@ module centroid #(
   // RECIPROCAL TABLE
   // Entry W holds ceil(2^(L + 16) / W) with L the bit length of W. For N = 32 M + W below
   // 2^16 the product N * entry shifted right by L + 17 is exactly floor(N / (2 W)).
-  typedef logic [17:0] table_t [1024];
-
-  function automatic table_t reciprocal_table();
-    table_t entries;
-    for (int weight = 0; weight < 1024; weight++) begin
-      int length;
-      length = $clog2(weight + 1);
-      entries[weight] = (weight == 0) ? 18'd0
-          : 18'(((64'd1 << (length + 16)) + 64'(weight) - 64'd1) / 64'(weight));
-    end
-    return entries;
+  // The table is a net array filled by a generate loop, because Icarus takes no array
+  // parameter. Synthesis still sees a constant ROM.
+  function automatic logic [17:0] reciprocal_entry(input int weight);
+    int length;
+    length = $clog2(weight + 1);
+    return (weight == 0) ? 18'd0
+        : 18'(((64'd1 << (length + 16)) + 64'(weight) - 64'd1) / 64'(weight));
   endfunction
 
-  localparam table_t RECIPROCAL = reciprocal_table();
+  logic [17:0] reciprocal_table [1024];
+
+  for (genvar weight = 0; weight < 1024; weight++) begin : table_entry
+    assign reciprocal_table[weight] = reciprocal_entry(weight);
+  end
 
   function automatic logic [3:0] bit_length(input logic [9:0] value);
     logic [3:0] length;
@@ -61,7 +61,7 @@ module centroid #(
     start_1      <= in_start;
     size_1       <= in_size;
     payload_1    <= in_payload;
-    reciprocal_1 <= RECIPROCAL[in_weight];
+    reciprocal_1 <= reciprocal_table[in_weight];
   end
 
   // STAGE 2: OPERAND REGISTERS

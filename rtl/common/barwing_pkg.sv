@@ -49,7 +49,7 @@ package barwing_pkg;
   endfunction
 
   function automatic logic [35:0] sram_header(input logic [31:0] frame,
-                                              input logic [5:0] count [LAYERS]);
+                                              input logic [LAYERS-1:0][5:0] count);
     return {1'b1, CTRL_HEADER, frame[31:24], 1'b0, count[3], count[2], count[1], count[0]};
   endfunction
 
@@ -113,9 +113,8 @@ package barwing_pkg;
     logic [11:0] sv;
   } match_settings_t;
 
-  localparam wclk_settings_t WCLK_SETTINGS_DEFAULT = '{cluster_max: 5'd16, band: 11'd512};
-  localparam match_settings_t MATCH_SETTINGS_DEFAULT = '{
-    dx_window: 7'd96, uv_window: 12'd320, y_window: 12'd24,
-    ku: 16'd21845, kv: 16'd43691, su: 12'd512, sv: 12'd512};
+  localparam wclk_settings_t WCLK_SETTINGS_DEFAULT = {5'd16, 11'd512};
+  localparam match_settings_t MATCH_SETTINGS_DEFAULT = {
+    7'd96, 12'd320, 12'd24, 16'd21845, 16'd43691, 12'd512, 12'd512};
 
 endpackage

@@ -107,7 +107,7 @@ module register_bus
   // STAGED SETTINGS
   wclk_settings_t                wclk_staged;
   match_settings_t               match_staged;
-  logic [HYBRIDS-1:0][11:0][2:0] route_staged;
+  logic [HYBRIDS*12-1:0][2:0]    route_staged;  // hybrid major, 12 entries each
   logic [31:0]                   commit_frame;
   logic [7:0]                    skew_register;
   logic [1:0]                    spy_enables;
@@ -146,7 +146,7 @@ module register_bus
           ADDRESS_KV:          match_staged.kv         <= write_data[15:0];
           ADDRESS_SU:          match_staged.su         <= write_data[11:0];
           ADDRESS_SV:          match_staged.sv         <= write_data[11:0];
-          default:             route_staged[write_address[8:4]][write_address[3:0]] <= write_data[2:0];
+          default:             route_staged[12 * write_address[8:4] + write_address[3:0]] <= write_data[2:0];
         endcase
       end
       if (write_address == ADDRESS_SKEW)        skew_register <= write_data[7:0];
@@ -324,7 +324,7 @@ module register_bus
           if (address >= 16'h0010 && address < 16'h0010 + 16'(HYBRIDS)) begin
             read_data <= link_seen[link_index];
           end else if (is_route(address)) begin
-            read_data <= {29'd0, route_staged[address[8:4]][address[3:0]]};
+            read_data <= {29'd0, route_staged[12 * address[8:4] + address[3:0]]};
           end else begin
             read_data <= '0;
           end

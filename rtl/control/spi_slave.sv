@@ -81,12 +81,12 @@ module spi_slave (
           COMMAND: if (bit_count == 5'd7) begin
             bit_count <= '0;
             reading   <= received[7];
-            phase     <= (received[7:0] == 8'h00 || received[7:0] == 8'h80) ? ADDRESS : IGNORE;
+            phase     <= phase_t'((received[7:0] == 8'h00 || received[7:0] == 8'h80) ? ADDRESS : IGNORE);
           end
           ADDRESS: if (bit_count == 5'd15) begin
             bit_count <= '0;
             address   <= received[15:0];
-            phase     <= reading ? DUMMY : DATA;
+            phase     <= phase_t'(reading ? DUMMY : DATA);
           end
           DUMMY: if (bit_count == 5'd7) begin
             bit_count    <= '0;

@@ -157,7 +157,7 @@ module link_align (
             end else begin
               run_length <= '0;
             end
-            state <= (step == 5'(STEPS - 1)) ? CHOOSING : MOVING;
+            state <= state_t'((step == 5'(STEPS - 1)) ? CHOOSING : MOVING);
           end
         end
 
@@ -176,7 +176,7 @@ module link_align (
         CHOOSING: begin
           delay_direction <= 1'b1;
           characters      <= '0;
-          state           <= (best_length == 6'd0) ? LOAD : CENTRING;
+          state           <= state_t'((best_length == 6'd0) ? LOAD : CENTRING);
         end
 
         // The scan ends at tap 124, so the centre is always reached by moving down.

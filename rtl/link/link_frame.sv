@@ -133,7 +133,7 @@ module link_frame (
                 2'd2:    header_frame[15:8] <= char_data;
                 default: begin
                   header_valid <= 1'b1;
-                  state        <= invalid ? DISCARD : CHIP;
+                  state        <= state_t'(invalid ? DISCARD : CHIP);
                 end
               endcase
             end

@@ -157,7 +157,7 @@ module match_loop
           end
         FIRST:
           if (step == 3'd2) begin
-            state <= own == 6'd0 ? DONE : X0;
+            state <= state_t'(own == 6'd0 ? DONE : X0);
             step  <= 3'd0;
           end
         X0:

@@ -52,7 +52,7 @@ module tracklet_matcher
   logic [5:0]  own_index;
   logic [7:0]  own_total;
   logic [6:0]  fill;
-  logic [5:0]  fill_lane [4];
+  logic [3:0][5:0] fill_lane;
   record_t     record_buffer [3];
   logic [1:0]  buffered;
 
@@ -198,13 +198,13 @@ module tracklet_matcher
       end
       if (fill_step) begin
         fill      <= {fill[6:2], 2'b00} + 7'd4;
-        fill_lane <= fill_next;
+        fill_lane <= {fill_next[3], fill_next[2], fill_next[1], fill_next[0]};
       end
       if (consume) begin
         index <= index + 6'd1;
         if (need_fill) begin
           fill      <= {1'b0, head_bin} + 7'd1;
-          fill_lane <= fill_next;
+          fill_lane <= {fill_next[3], fill_next[2], fill_next[1], fill_next[0]};
         end
         if (head_own) own_total <= own_total + 8'd1;
         if (head_own && layer[1:0] == 2'd0) own_index <= own_index + 6'd1;
@@ -310,6 +310,7 @@ module tracklet_matcher
   } start_t;
 
   start_t     start_info [2];
+  start_t     start_entry;      // entry of start_bank
   logic [1:0] loaded;
   logic       start_bank, start_ready, release_valid, release_bank, use_new;
   logic [5:0] start_count [LAYERS];
@@ -319,23 +320,26 @@ module tracklet_matcher
   logic start_valid, choice_valid;
 
   assign start_valid = loaded[start_bank] && choice_valid;
+  assign start_entry = start_info[start_bank];
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       use_new      <= 1'b0;
       choice_valid <= 1'b0;
     end else begin
-      use_new      <= switch_pending && $signed(start_info[start_bank].frame - switch_frame) >= 0;
+      use_new      <= switch_pending && $signed(start_entry.frame - switch_frame) >= 0;
       choice_valid <= loaded[start_bank] && !(start_valid && start_ready);
     end
   end
-  assign start_count = '{start_info[start_bank].own, start_info[start_bank].count1,
-                        start_info[start_bank].count2, start_info[start_bank].count3};
+  assign start_count[0] = start_entry.own;
+  assign start_count[1] = start_entry.count1;
+  assign start_count[2] = start_entry.count2;
+  assign start_count[3] = start_entry.count3;
 
   always_ff @(posedge clk)
     if (accept && take_trailer)
-      start_info[load_bank] <= '{frame: {load_top, in_data[23:0]}, count3: load_count[3],
-                                 count2: load_count[2], count1: load_count[1], own: own_index};
+      start_info[load_bank] <= {load_top, in_data[23:0], load_count[3],
+                                load_count[2], load_count[1], own_index};
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin

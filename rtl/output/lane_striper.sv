@@ -106,8 +106,12 @@ module lane_striper
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 3; slot++) begin
-      if (moved != 2'd0 && slot_base == 2'(slot))                slot_precode[slot] <= entry_precode[0];
-      else if (moved == 2'd2 && slot_base + 1'b1 == 2'(slot)) slot_precode[slot] <= entry_precode[1];
+      for (int part = 0; part < 4; part++) begin
+        if (moved != 2'd0 && slot_base == 2'(slot))
+          slot_precode[slot][part] <= entry_precode[0][part];
+        else if (moved == 2'd2 && slot_base + 1'b1 == 2'(slot))
+          slot_precode[slot][part] <= entry_precode[1][part];
+      end
     end
   end
 
@@ -116,8 +120,10 @@ module lane_striper
   logic [17:0] align_precode;
   logic [17:0] lane_precode [LANES];
 
-  precoder_8b10b idle_code  (.data(K_IDLE),  .k(1'b1), .precode(idle_precode));
-  precoder_8b10b align_code (.data(K_ALIGN), .k(1'b1), .precode(align_precode));
+  // Package names are spelt out on these ports, because Icarus takes a bare imported name in
+  // a port connection for an implicit net.
+  precoder_8b10b idle_code  (.data(barwing_pkg::K_IDLE),  .k(1'b1), .precode(idle_precode));
+  precoder_8b10b align_code (.data(barwing_pkg::K_ALIGN), .k(1'b1), .precode(align_precode));
 
   always_ff @(posedge clk or posedge board_rst) begin
     if (board_rst) begin

@@ -331,9 +331,7 @@ module merger
 
         default: begin
           frame_valid <= 1'b1;
-          frame_data  <= sram_trailer(frame, '{invalid_data: flags[3], truncated: flags[2],
-                                               lost_sync: flags[1], lost_lock: flags[0],
-                                               overflow: 1'b0}, missing);
+          frame_data  <= sram_trailer(frame, {flags, 1'b0}, missing);
           state       <= IDLE;
         end
       endcase

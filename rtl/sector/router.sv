@@ -250,9 +250,9 @@ module router
   logic  written;
 
   assign copy_take  = left_take || right_take;
-  assign taken_copy = '{right: right_take,
-                        address: {block, right_take ? right_frame[3:0] : left_frame[3:0]},
-                        record: {in_long, in_position[10:0]}};
+  assign taken_copy = {right_take,
+                       block, right_take ? right_frame[3:0] : left_frame[3:0],
+                       in_long, in_position[10:0]};
   assign written    = write_valid && (write_copy.right ? !phase : phase);
 
   always_ff @(posedge clk) begin
@@ -306,10 +306,8 @@ module router
 
   always_ff @(posedge clk) begin
     if (count_push)
-      count_ram[count_write[COUNT_BITS-1:0]] <= '{tag: in_tag, discard: in_lost,
-                                                  invalid: in_invalid, truncated: truncated_final,
-                                                  own: own_final, left: left_final,
-                                                  right: right_final};
+      count_ram[count_write[COUNT_BITS-1:0]] <= {in_tag, in_lost, in_invalid, truncated_final,
+                                                 own_final, left_final, right_final};
   end
 
   assign head = count_ram[count_read[COUNT_BITS-1:0]];

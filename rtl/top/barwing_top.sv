@@ -227,13 +227,23 @@ module barwing_top
     logic [19:0] core_addr;
     logic [35:0] core_dq_out, core_dq_in;
     logic        core_dq_oe, core_ce_n, core_oe_n, core_gw_n, core_adsc_n;
+    logic [35:0] manager_in_data [3], manager_out_data [3];
+    logic [9:0]  manager_in_level [3], manager_out_space [3];
+
+    // Icarus connects no array slice to a port, so the queue ports are copied word by word.
+    for (genvar queue = 0; queue < 3; queue++) begin : queue_port
+      assign manager_in_data[queue]           = queue_in_data[3*device + queue];
+      assign manager_in_level[queue]          = queue_in_level[3*device + queue];
+      assign manager_out_space[queue]         = queue_out_space[3*device + queue];
+      assign queue_out_data[3*device + queue] = manager_out_data[queue];
+    end
 
     buffer_manager #(.FIRST_SECTOR(3 * device), .QUEUE_WORDS(QUEUE_WORDS)) manager (
       .clk(sclk), .rst(sclk_rst),
       .in_valid(queue_in_valid[3*device +: 3]), .in_ready(queue_in_ready[3*device +: 3]),
-      .in_data(queue_in_data[3*device +: 3]), .in_level(queue_in_level[3*device +: 3]),
+      .in_data(manager_in_data), .in_level(manager_in_level),
       .out_valid(queue_out_valid[3*device +: 3]), .out_ready(queue_out_ready[3*device +: 3]),
-      .out_data(queue_out_data[3*device +: 3]), .out_space(queue_out_space[3*device +: 3]),
+      .out_data(manager_out_data), .out_space(manager_out_space),
       .sram_addr(core_addr), .sram_ce_n(core_ce_n), .sram_adsc_n(core_adsc_n),
       .sram_gw_n(core_gw_n), .sram_oe_n(core_oe_n), .sram_dq_out(core_dq_out),
       .sram_dq_oe(core_dq_oe), .sram_dq_in(core_dq_in),

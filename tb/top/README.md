@@ -25,6 +25,22 @@ make tbtop-hold-long                  # case hold_long on a build with QUEUE_WOR
 
 Every run ends with the line `tb_top: N passed, M failed`. The make targets fail when the simulator returns an error or when that line is missing or shows a failure. The design files come from `rtl/files.f` and `tb/prims/`. `TBTOP_DUT` replaces them and `TBTOP_DEFINES` passes defines.
 
+### Four-state run
+
+The four-state run uses Icarus Verilog 13, which accepts only part of SystemVerilog. The RTL stays inside that part, so it contains none of the following:
+
+- assignment patterns with member names, where a concatenation in member order serves
+- parameters of array type, functions that return an unpacked array and function ports with unpacked dimensions
+- slices of unpacked arrays on ports, and copies of whole unpacked arrays or subarrays in procedural code
+- a member select on an element of a struct array picked by a variable index
+- variable indices into more than the last dimension of a packed array
+- a conditional expression of enum values assigned to an enum without a cast
+- a package name that is only imported by wildcard in a port connection
+
+Icarus takes such a name for an implicit 1-bit net that nobody drives, so the port reads z without an error (`-Wimplicit` lists them).
+
+Case `basic` stops at 40 µs and takes about 1.5 minutes. With `TBTOP_ICARUS_ARGS=` it runs to the end with all checks in about 5 minutes. Note that Icarus resolves an unknown condition of `if` or `?:` optimistically, so a register without reset stays hidden from `reset_x` when it only selects between equal values. A missing reset of the lane phase counter leaves the lanes at 0 rather than x, for example, and only the `lanes` check fails.
+
 ## Case format
 
 A case directory holds `links.txt`, `settings.txt`, `expected.txt` and `meta.json`, as written by the model. A line of `links.txt` is `<frame index> <hybrid> <80 tokens>` with tokens `Dhh`, `Khh` or `E`, or `<frame index> <hybrid> OFF`. A line of `settings.txt` is `<frame index> write <hex address> <hex value>`. `expected.txt` has one output word per line in hexadecimal. `meta.json` gives `frames`, `first_output_frame` and `exact`.
