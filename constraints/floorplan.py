@@ -73,9 +73,10 @@ for m, x in enumerate([13, 31, 49, 69, 87, 105]):
 # Frame FIFOs of SRAM B by its pins on the right edge
 EBR_PLAN.append((70, right_from(120), ["frame_fifo[5].", "frame_fifo[4].", "frame_fifo[3]."]))
 
-# Framer and output FIFOs by the lanes
+# Framer by the lanes, output FIFOs 0 to 2 beside it and 3 to 5 halfway to their matchers
 EBR_PLAN.append((82, left_from(4), ["framer.g_sector[%d]." % s for s in range(6)]
-                 + ["output_fifo[%d]." % s for s in range(6)]))
+                 + ["output_fifo[%d]." % s for s in range(3)]))
+EBR_PLAN.append((82, left_from(60), ["output_fifo[%d]." % s for s in range(3, 6)]))
 
 # Spies take the rest, each near its own side
 EBR_PLAN.append((46, left_from(4), sum([spy(h) for h in range(7, 12)], [])))

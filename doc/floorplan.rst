@@ -52,13 +52,15 @@ Y 58              matcher multipliers, matchers 0 to 5 from left to right
 Y 70              matcher stores below their multipliers, read FIFOs 3 to 5, frame
                   FIFOs 3 to 5 at the right end next to SRAM B, spies of hybrids 0
                   to 6
-Y 82              framer and output FIFOs at the left end next to the lanes, spies
-                  of hybrids 12 to 20
+Y 82              framer and output FIFOs 0 to 2 at the left end next to the lanes,
+                  output FIFOs 3 to 5 in the middle, spies of hybrids 12 to 20
 ================  ===============================================================
 
 Each crossing FIFO sits next to its reader, because a block RAM output is valid only
 4.3 ns after the clock and the FIFO's output register must be close to it. The exceptions are
-the read FIFOs of SRAM A, which sit between the controller and the matchers.
+the read FIFOs of SRAM A, which sit between the controller and the matchers, and the output
+FIFOs of matchers 3 to 5, which sit halfway between those matchers and the framer so that
+neither the matchers' ready path nor the framer's data path crosses the whole die.
 
 What is known
 -------------

@@ -84,7 +84,7 @@ no request or handshake waits for a compare of a wide count.
        ``read_quiet = 3``
    * - ``stop_writes``
      - ``batch_full`` and no frame FIFO held ``URGENT_LEVEL`` words or more
-       in the previous cycle
+       two cycles before
    * - ``write_waiting``, ``read_waiting``
      - a write request and a read request in the previous cycle
    * - ``grant_write``, ``grant_read``
@@ -226,7 +226,7 @@ into batches of one direction so that the bus turnaround costs little:
 - A write batch goes on while any sector has a write request. It ends when a
   read request is waiting and either no write request is left, or eight
   writes have been chosen and no frame FIFO held ``URGENT_LEVEL`` words or
-  more (256 by default) in the previous cycle. The frame FIFOs therefore
+  more (256 by default) two cycles before. The frame FIFOs therefore
   have priority when they fill.
 - A read batch goes on while any sector can read. It ends when a write
   request is waiting and either no read is possible or eight reads have

@@ -88,7 +88,7 @@ module buffer_manager
   logic       write_dir;
   logic [3:0] batch;
   logic       batch_full;
-  logic       stop_writes;       // batch_full and no frame FIFO urgent a cycle ago
+  logic       stop_writes;       // batch_full and no frame FIFO urgent two cycles ago
   logic       write_waiting;     // a write request in the previous cycle
   logic       read_waiting;      // a read request in the previous cycle
   logic       quiet;             // read_quiet == 3
@@ -452,9 +452,15 @@ module buffer_manager
   end
 
   // SCHEDULER STATE
-  logic urgent;                  // a frame FIFO at URGENT_LEVEL or above
-  assign urgent = in_level[0] >= 10'(URGENT_LEVEL) || in_level[1] >= 10'(URGENT_LEVEL)
-                    || in_level[2] >= 10'(URGENT_LEVEL);
+  // urgent only lengthens write batches, so it may be a cycle late. Taken straight from the
+  // FIFO levels it was sclk's critical path.
+  logic urgent;                  // a frame FIFO at URGENT_LEVEL or above a cycle ago
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) urgent <= 1'b0;
+    else urgent <= in_level[0] >= 10'(URGENT_LEVEL) || in_level[1] >= 10'(URGENT_LEVEL)
+                     || in_level[2] >= 10'(URGENT_LEVEL);
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
