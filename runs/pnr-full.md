@@ -208,6 +208,37 @@ Fix for the next run: the partner pointer is decoded into a register one cycle l
 only ever understates the free space and the stored count, and the flush handshake waits
 for the register to read zero too.
 
+## Run 6: Gray decode registered, wclk and mclk met
+
+Netlist of commit 3959e2a (68,900 logic cells). Seeds 1 and 2 with the committed floorplan
+and, as a variant, seeds 1 and 2 with output FIFOs 3 to 5 moved halfway to their matchers
+(adopted in commit eb9f4c5), four runs side by side.
+
+| Clock | Target (MHz) | Seed 2 | Variant seed 1 | Variant seed 2 | Run 5 best |
+|---|---|---|---|---|---|
+| wclk | 100 | 108.68 | 104.90 | 103.81 | 88.83 |
+| wclk_r | 100 | 121.82 | 128.90 | 121.15 | 134.14 |
+| sclk | 125 | 118.01 | 117.34 | 124.72 | 105.67 |
+| mclk | 90 | 111.87 | 108.84 | 119.56 | 89.23 |
+| rclk | 25 | 98.20 | 102.99 | 108.47 | 108.68 |
+
+Seed 1 with the committed floorplan was stopped in routing with 21,500 arcs left after 45
+minutes, by then taking two minutes per thousand arcs. Hold passes on every clock of the three
+routed runs (0.140 ns or more), and the crossing report passes on all three.
+
+Only sclk fails, by 0.02 ns on the variant's seed 2. Its two kinds of critical path:
+
+```
+variant seed 2: frame_fifo[2].crossing.rd_pointer -> stored count -> level -> urgent test
+                -> buffer[0].manager stop_writes; 2.50 ns logic, 5.52 ns routing, 8.02 ns
+variant seed 1: read_fifo[2].crossing.wr_pointer (35,47) -> free space -> the controller's
+                read credit at (34,41), then 2.18 ns on; 2.12 ns logic, 6.40 ns routing, 8.52 ns
+```
+
+Fix for the next run: the controller takes the urgent level a cycle late (it only lengthens
+write batches), and the read FIFOs of SRAM A move up to the top block RAM row beside their
+controller, with merger 1 moving down a row in exchange.
+
 ## Placement picture
 
 `runs/placement.png` is drawn by `scripts/placement_picture.py` from the routed netlist of run 5,
