@@ -235,5 +235,21 @@ Found while routing
      - high
      - A fabric register after the block RAM of every crossing FIFO, and
        each FIFO placed next to its reader.
-     - CDC unit testbench and top-level cases; routed figures in
-       ``runs/pnr-full.md``.
+     - CDC unit testbench and top-level cases; run 5 in
+       ``runs/pnr-full.md``: no critical path starts at a block RAM.
+   * - P-3
+     - With the block RAM paths gone, every failing path starts at a
+       synchronised Gray pointer and runs through its decode and the free
+       space into the writer's logic.
+     - high
+     - The decode is registered a cycle late, which only understates free
+       space and stored words, and the flush waits for it to read zero.
+     - CDC unit testbench and top-level cases; run 6: wclk and mclk met on
+       every routed seed.
+   * - P-4
+     - sclk misses by up to 0.6 ns on the controller's urgent test and read
+       credit, fed from FIFOs a few rows away.
+     - high
+     - Urgent level taken a cycle late, read FIFOs of SRAM A beside the
+       controller.
+     - Run 7 in ``runs/pnr-full.md``: open until it is routed.

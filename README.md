@@ -59,8 +59,8 @@ is never committed.
 ## Status
 
 Model figures are from commit 0ec0311 (`runs/model-figures.md`). Top-level and unit simulation
-results are from commit 3959e2a. Place-and-route figures name their run in `runs/pnr-full.md`;
-run 5 used the netlist of commit 2ca60f3 and the floorplan of commit d4843d4.
+results are from commit eb9f4c5. Place-and-route figures name their run in `runs/pnr-full.md`;
+run 6 used the netlist of commit 3959e2a.
 
 Met:
 
@@ -74,11 +74,14 @@ Met:
   per sector, with flagged words where data were lost (cases `resets` and `reset_rclk`), and a
   hold beyond the fill of a reduced queue leaves every frame once per sector with the overflow
   flag (case `hold_long`).
-- The whole device places and routes from `make pnr` with the committed floorplan, on four
-  seeds (run 5). Hold is met on every clock and seed (0.327 ns or more), wclk_r (125 to 134 MHz)
-  and rclk (105 to 109 MHz) are met, and every clock crossing is synchronised and within its
-  bound in the routed delays on all four seeds (run 5, `scripts/crossing_report.py`; read capture
-  from sclk_shift to sclk 1.43 to 1.72 ns against 4.0 ns).
+- The whole device places and routes from `make pnr` with the committed floorplan. In run 6
+  wclk (103.8 to 108.7 MHz), wclk_r (121.2 to 128.9 MHz), mclk (108.8 to 119.6 MHz) and rclk
+  (98.2 to 108.5 MHz) are met on all three routed runs, hold is met on every clock (0.140 ns or
+  more), and every clock crossing is synchronised and within its bound in the routed delays
+  (`scripts/crossing_report.py`; read capture from sclk_shift to sclk 1.60 to 1.93 ns against
+  4.0 ns). ecppack packs the routed configuration (run 5, seed 4, 1.77 MB compressed).
+- A four-state run in Icarus shows no unknown lane, clock, SRAM control or MISO output after
+  reset (`make tbtop-icarus CASE=basic`, 40 µs, and the full case with all 12 checks).
 - Bit-exact model: matcher loop 83.0 cycles per sector frame at 1.5 times the average against
   180, 212.3 at full link load against 320, last frame of a 10 ms full-load burst 4.14 ms
   against 12 ms, latency at the average 4.8 µs against 100 µs, output fill 0.669 at the average
@@ -93,19 +96,21 @@ Met:
 - Planted faults in `tests/mutations.csv` (a centroid constant, a frame-checker condition and a
   link I/O standard) are each caught in CI.
 
-Open (see Known issues): wclk, sclk and mclk are not met on the whole device.
+Open (see Known issues): sclk is not met on the whole device.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| wclk, sclk and mclk not met | Run 5, four seeds: wclk 83.2 to 88.8 MHz against 100, sclk 100.0 to 105.7 against 125, mclk 79.5 to 89.2 against 90. Every critical path starts at the synchronised Gray pointer of a crossing FIFO and runs through its decode and free-space logic into the writer (merger, matcher output queue, buffer manager), across the die where the FIFO sits by its reader. The decode is registered since commit 3959e2a; that netlist has not been routed yet (`runs/pnr-full.md`). |
+| sclk not met | Run 6: 117.3 to 124.7 MHz against 125 on three routed runs. The critical paths run from a frame FIFO's read pointer through its level into the controller's urgent test, and from a read FIFO's write pointer through its free space into the controller's read credit, with 5.5 to 6.4 ns of routing. Commit eb9f4c5 takes the urgent level a cycle late and commit 6cd79c4 moves the read FIFOs of SRAM A beside the controller; that netlist and floorplan are run 7 (`runs/pnr-full.md`). |
 | Area above the plan | 68,915 logic cells (82 %) against the requirements' estimate of 51,400. Sector path about 23,400 out of context against about 20,400 for the same units, receivers about 14,100 against 13,200, framer about 5,000 against 2,500, buffer managers about 6,100 against 3,000, frame timer about 4,150 against 1,200. |
 | router2 does not converge | At 82 % of the logic cells router2's overuse falls to about 1,900 wires and then grows again even with the floorplan, so the flow uses router1 (31 to 40 minutes per seed). |
 | Floorplan departs from the architecture | The block RAMs do not leave room for two matchers per multiplier row, so all six lie along the lowest row (`doc/floorplan.rst`, review row DR-4). |
 | Sector path out of context 105 to 125 MHz against 133 MHz | Worst paths come from the spread of the frame timer and the 24 hybrid paths (`runs/ooc-cluster.md`). |
 | SRAM sustained budget | 88.63 M accesses per second per device at full load if reads ran at the write rate, against 87.5 M. The output limits reads to 75.7 M in operation. |
-| Full-length runs, coverage, netlist smoke test, four-state run | Targets exist in `make release` but have not been run. The netlist smoke test needs a MULT18X18D simulation model that the repository does not have. |
+| Full-length runs, coverage, netlist smoke test | Targets exist in `make release` but have not been run. The netlist smoke test needs a MULT18X18D simulation model that the repository does not have. |
+| Four-state run is X-optimistic | Icarus takes an unknown `if` or `?:` condition as known, so a register without reset that only chooses between equal values is not caught. The 40 µs run of `make release` ends before frame 0 and covers idle traffic only. |
+| Bitstream from make | `make bitstream` needs a place and route that meets timing, so the bitstream so far was packed by hand from run 5. |
 | Matcher late flag | The matchers have no late output, so the commit's late bit never comes from them. |
 | Out-of-context hold and port timing | Not analysed for any unit. |
 | Rule-1 timer load can be missed | If a group's header phases spread over nearly 200 cycles, only the 2 ms fallback loads the timer. |
