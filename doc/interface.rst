@@ -585,13 +585,13 @@ Meeting requests
        is set when the commit completes, and the frames between ``C`` and
        that slot are clustered and routed with the old bank
    * - COMMIT for a frame that a matcher has already started
-     - the matcher switches at its next frame. The late bit must be set
-       too, but the matchers do not report it (open point).
+     - the matcher switches at its next frame, and STATUS ``[3]`` is set
+       when the commit completes
    * - STATUS_CLEAR and a refused write
      - cannot land in one cycle, because each is an SPI word. They take
        effect in SPI order.
    * - STATUS_CLEAR landing in the cycle a late commit completes
-     - STATUS ``[3]`` must end set. The RTL clears it (open point).
+     - STATUS ``[3]`` ends set, because a set wins over the clear.
    * - SOFT_RESET of wclk while a commit is in flight
      - the pending bank survives. The wclk units switch with the first slot
        at or above ``C`` after the timer has reloaded, and the commit is
@@ -818,9 +818,6 @@ meets it less well than it should.
 
    * - Place
      - Difference
-   * - ``barwing_top.sv``, ``tracklet_matcher.sv``
-     - the matchers never report a late switch (``mclk_unit_late`` is tied
-       to 0), so STATUS ``[3]`` misses their late commits.
    * - ``spy_control.sv``
      - freeze now and release in one write have two possible outcomes,
        accepted above as free. A rule that release wins would be simpler to

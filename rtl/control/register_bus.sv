@@ -104,6 +104,11 @@ module register_bus
            && word_address[3:0] < 4'd12;
   endfunction
 
+  // Twelve entries per hybrid, written as shifts so that synthesis spends no multiplier on it.
+  function automatic logic [8:0] route_index(input logic [8:0] entry);
+    return {entry[8:4], 3'b000} + {1'b0, entry[8:4], 2'b00} + {5'd0, entry[3:0]};
+  endfunction
+
   // STAGED SETTINGS
   wclk_settings_t                wclk_staged;
   match_settings_t               match_staged;
@@ -146,7 +151,7 @@ module register_bus
           ADDRESS_KV:          match_staged.kv         <= write_data[15:0];
           ADDRESS_SU:          match_staged.su         <= write_data[11:0];
           ADDRESS_SV:          match_staged.sv         <= write_data[11:0];
-          default:             route_staged[12 * write_address[8:4] + write_address[3:0]] <= write_data[2:0];
+          default:             route_staged[route_index(write_address[8:0])] <= write_data[2:0];
         endcase
       end
       if (write_address == ADDRESS_SKEW)        skew_register <= write_data[7:0];
@@ -324,7 +329,7 @@ module register_bus
           if (address >= 16'h0010 && address < 16'h0010 + 16'(HYBRIDS)) begin
             read_data <= link_seen[link_index];
           end else if (is_route(address)) begin
-            read_data <= {29'd0, route_staged[12 * address[8:4] + address[3:0]]};
+            read_data <= {29'd0, route_staged[route_index(address[8:0])]};
           end else begin
             read_data <= '0;
           end

@@ -304,6 +304,7 @@ module barwing_top
   logic [31:0]               mclk_switch_frame;
   logic                      mclk_switch_pending;
   logic [SECTORS-1:0]        match_switched;
+  logic [SECTORS-1:0]        match_late;
   logic [SECTORS-1:0]        match_out_valid, match_out_ready;
   logic [35:0]               match_out_data [SECTORS];
 
@@ -316,7 +317,7 @@ module barwing_top
       .out_data(match_out_data[sector]),
       .bank_old(match_settings_old), .bank_new(match_settings_new),
       .switch_frame(mclk_switch_frame), .switch_pending(mclk_switch_pending),
-      .switched(match_switched[sector])
+      .switched(match_switched[sector]), .switch_late(match_late[sector])
     );
   end
 
@@ -374,7 +375,7 @@ module barwing_top
     .wclk_all_switched(wclk_switched), .wclk_unit_late(wclk_switch_late),
     .wclk_settings_old, .wclk_settings_new, .route_old, .route_new,
     .wclk_switch_frame, .wclk_switch_pending,
-    .mclk, .mclk_board_rst, .mclk_all_switched(&match_switched), .mclk_unit_late(1'b0),
+    .mclk, .mclk_board_rst, .mclk_all_switched(&match_switched), .mclk_unit_late(|match_late),
     .match_settings_old, .match_settings_new, .mclk_switch_frame, .mclk_switch_pending
   );
 

@@ -16,11 +16,17 @@ module tb_tracklet_matcher;
       .clk, .passed(passed[sector]), .failed(failed[sector]), .done(done[sector]));
   end
 
+  int switch_passed, switch_failed;
+  bit switch_done;
+
+  match_switch_case switch_case (
+    .clk, .passed(switch_passed), .failed(switch_failed), .done(switch_done));
+
   initial begin
     int total_passed, total_failed;
-    wait (done.and());
-    total_passed = 0;
-    total_failed = 0;
+    wait (done.and() && switch_done);
+    total_passed = switch_passed;
+    total_failed = switch_failed;
     for (int sector = 0; sector < SECTORS; sector++) begin
       total_passed += passed[sector];
       total_failed += failed[sector];
@@ -79,10 +85,11 @@ module match_lane
   logic [31:0]     switch_frame = '0;
   logic            switch_pending = 0;
   logic            switched;
+  logic            switch_late;
 
   tracklet_matcher #(.SECTOR(SECTOR)) dut (
     .clk, .reset, .in_valid, .in_ready, .in_data, .out_valid, .out_ready, .out_data,
-    .bank_old, .bank_new, .switch_frame, .switch_pending, .switched);
+    .bank_old, .bank_new, .switch_frame, .switch_pending, .switched, .switch_late);
 
   bit  pressure = 1;
   bit  ignoring = 0;
@@ -297,6 +304,7 @@ module match_lane
     end
     if (!switch_pending && pending_low > 4 && switched && !reset)
       fail("switched stays high while no switch is pending");
+    if (switch_late && !switched) fail("switch_late high without switched");
   end
 
   // CHECKER
@@ -381,5 +389,187 @@ module match_lane
     if (c > result) result = c;
     return result;
   endfunction
+
+endmodule
+
+// Settings switches of one matcher that come on time and late, by frame and by overflow run.
+module match_switch_case
+  import barwing_pkg::*;
+(
+  input  logic clk,
+  output int   passed,
+  output int   failed,
+  output bit   done
+);
+
+  // DUT
+  logic            reset = 1;
+  logic            in_valid = 0;
+  logic            in_ready;
+  logic [35:0]     in_data = '0;
+  logic            out_valid;
+  logic            out_ready = 1;
+  logic [35:0]     out_data;
+  match_settings_t bank_old = MATCH_SETTINGS_DEFAULT;
+  match_settings_t bank_new = MATCH_SETTINGS_DEFAULT;
+  logic [31:0]     switch_frame = '0;
+  logic            switch_pending = 0;
+  logic            switched;
+  logic            switch_late;
+
+  tracklet_matcher #(.SECTOR(0)) dut (
+    .clk, .reset, .in_valid, .in_ready, .in_data, .out_valid, .out_ready, .out_data,
+    .bank_old, .bank_new, .switch_frame, .switch_pending, .switched, .switch_late);
+
+  longint      cycle = 0;
+  int          ends_seen = 0;
+  logic [31:0] last_end = '0;
+
+  task automatic fail(input string message);
+    failed++;
+    $display("FAIL switch case cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    if (condition) passed++;
+    else fail(message);
+  endtask
+
+  // MONITOR
+  // Everything is sampled on the falling edge, where the handshakes of the next rising edge
+  // are already settled.
+  always @(negedge clk) begin
+    cycle <= cycle + 1;
+    if (!reset && out_valid && out_ready && out_data[35:34] == ENTRY_END) begin
+      ends_seen++;
+      last_end = out_data[31:0];
+    end
+    if (switch_late && !switched) fail("switch_late high without switched");
+  end
+
+  // INPUT
+  task automatic send(input logic [35:0] word);
+    bit taken;
+    taken = 0;
+    @(negedge clk);
+    in_valid = 1;
+    in_data = word;
+    while (!taken) begin
+      #1;
+      taken = in_ready;
+      @(negedge clk);
+    end
+    in_valid = 0;
+  endtask
+
+  task automatic send_frame(input logic [31:0] frame);
+    send(sram_header(frame, '0));
+    send(sram_trailer(frame, '0, 4'd0));
+  endtask
+
+  task automatic send_run(input logic [31:0] first, input logic [23:0] count);
+    flags_t flags;
+    flags = '0;
+    flags.overflow = 1'b1;
+    send(sram_run_start(first));
+    send(sram_run_end(flags, 4'd0, count));
+  endtask
+
+  task automatic wait_end(input logic [31:0] frame);
+    int waited;
+    waited = 0;
+    while (last_end != frame && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(last_end == frame, $sformatf("end entry of frame %08h not seen", frame));
+  endtask
+
+  // SETTINGS PORT
+  task automatic commit(input logic [31:0] frame);
+    @(negedge clk);
+    bank_new.dx_window = bank_old.dx_window + 1'b1;
+    switch_frame = frame;
+    switch_pending = 1;
+  endtask
+
+  task automatic hold_back(input string step);
+    repeat (40) @(negedge clk);
+    check(!switched, $sformatf("%s: switched before the first frame at or past the commit",
+                               step));
+  endtask
+
+  // Waits for the switch, compares the late bit taken with it, and ends the commit.
+  task automatic finish(input bit late_expected, input string step);
+    int   waited;
+    logic late_taken;
+    waited = 0;
+    while (!switched && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    late_taken = switch_late;
+    check(switched, $sformatf("%s: no switch", step));
+    check(late_taken == late_expected, $sformatf("%s: switch_late %b with switched, expected %b",
+                                                 step, late_taken, late_expected));
+    repeat (4) @(negedge clk);
+    check(switch_late == late_taken, $sformatf("%s: switch_late not held", step));
+    bank_old = bank_new;
+    switch_pending = 0;
+    repeat (2) @(negedge clk);
+    check(!switched && !switch_late, $sformatf("%s: switched or switch_late kept", step));
+  endtask
+
+  // CASES
+  initial begin
+    bit planted;
+    passed = 0;
+    failed = 0;
+    done = 0;
+    planted = $test$plusargs("inject_late");
+    repeat (5) @(negedge clk);
+    reset = 0;
+    repeat (5) @(negedge clk);
+
+    // commit for a frame that was already started
+    for (int frame = 'h40; frame <= 'h45; frame++) send_frame(frame);
+    wait_end('h45);
+    commit('h42);
+    hold_back("late frame");
+    send_frame('h46);
+    finish(!planted, "late frame");
+    wait_end('h46);
+
+    // commit ahead of its frame
+    commit('h48);
+    send_frame('h47);
+    wait_end('h47);
+    hold_back("on-time frame");
+    send_frame('h48);
+    finish(1'b0, "on-time frame");
+    send_frame('h49);
+    wait_end('h49);
+
+    // run after a commit for a frame that was already started
+    send_frame('h4a);
+    send_frame('h4b);
+    wait_end('h4b);
+    commit('h4a);
+    hold_back("late run");
+    send_run('h4c, 24'd3);
+    finish(1'b1, "late run");
+    wait_end('h4c);
+
+    // run across the commit frame
+    commit('h52);
+    send_run('h4f, 24'd2);
+    wait_end('h4f);
+    hold_back("on-time run");
+    send_run('h51, 24'd4);
+    finish(1'b0, "on-time run");
+    wait_end('h51);
+
+    done = 1;
+  end
 
 endmodule

@@ -111,7 +111,7 @@ Open (see Known issues): sclk is not met on the whole device.
 | Full-length runs, coverage, netlist smoke test | Targets exist in `make release` but have not been run. The netlist smoke test needs a MULT18X18D simulation model that the repository does not have. |
 | Four-state run is X-optimistic | Icarus takes an unknown `if` or `?:` condition as known, so a register without reset that only chooses between equal values is not caught. The 40 µs run of `make release` ends before frame 0 and covers idle traffic only. |
 | Bitstream from make | `make bitstream` needs a place and route that meets timing, so the bitstream so far was packed by hand from run 5. |
-| Matcher late flag | The matchers have no late output, so the commit's late bit never comes from them. |
+| Matcher late flag can be false | A frame queued behind an overflow run can start in a matcher before the run's end-of-frame word leaves. If the run holds the commit frame and the later frame is past it, the matcher reports the switch as late although the commit was in time. Only STATUS `[3]` is affected, and no test covers the case. Frames lost to a reset before the switch also make it late, as on wclk. |
 | Out-of-context hold and port timing | Not analysed for any unit. |
 | Rule-1 timer load can be missed | If a group's header phases spread over nearly 200 cycles, only the 2 ms fallback loads the timer. |
 | Timer fallback postponed by a flapping link | A fallback round in which any header turns recent or stale never loads, so a link that does so in every round postpones the fallback. |
