@@ -252,4 +252,5 @@ Found while routing
      - high
      - Urgent level taken a cycle late, read FIFOs of SRAM A beside the
        controller.
-     - Run 7 in ``runs/pnr-full.md``: open until it is routed.
+     - Run 7 in ``runs/pnr-full.md``: sclk met on two seeds of four, but
+       mclk then fails on every seed. Open.

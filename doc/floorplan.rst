@@ -70,3 +70,8 @@ over the middle of the die and scattered the block RAMs of one unit over all fou
 router then could not resolve the congestion in the middle of the die. With the block RAM and
 multiplier sites fixed the wire length after placement fell by 12 % and the design routed.
 The run record of the full device gives the figures of each run.
+
+The read FIFOs of SRAM A are the one placement still in question. Beside the controller (run 7)
+they let sclk pass on two of four seeds but pull matcher 0's input logic to the top row, and
+mclk fails on every seed. One row lower (run 6) mclk passes on every seed and sclk misses by
+less than 0.7 ns.

@@ -6,8 +6,9 @@ TIMING_LPF   := constraints/timing.lpf
 FLOORPLAN    := constraints/floorplan.py
 ECP5_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DEVICE_ARGS  := --85k --package CABGA554 --speed 8
-SEED         ?= 1
-SEEDS        ?= 1 2 3 4
+# Seed 1 stalls in routing on this design, so the committed seed is 2.
+SEED         ?= 2
+SEEDS        ?= 2 3 4 5
 PNR_THREADS  ?= 3
 STAGE        := $(PYTHON) scripts/stage.py --build $(BUILD)
 NETLIST      := $(BUILD)/synth/latest/barwing.json

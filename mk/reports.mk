@@ -1,6 +1,6 @@
 # REPORTS ON A PLACE AND ROUTE RUN
 
-SEED          ?= 1
+SEED          ?= 2
 REPORTS_OUT   := $(BUILD)/reports
 REPORTS_RUN    = $(BUILD)/pnr-seed$(SEED)/latest
 REPORTS_SEEDS  = $(foreach seed,$(SEED) $(filter-out $(SEED),$(SEEDS)),$(BUILD)/pnr-seed$(seed)/latest)

@@ -59,8 +59,9 @@ is never committed.
 ## Status
 
 Model figures are from commit 0ec0311 (`runs/model-figures.md`). Top-level and unit simulation
-results are from commit eb9f4c5. Place-and-route figures name their run in `runs/pnr-full.md`;
-run 6 used the netlist of commit 3959e2a.
+results and the CI run are from commit 85ed3b1. Place-and-route figures name their run in
+`runs/pnr-full.md`; run 7 used the netlist of commit 85ed3b1 and the floorplan and flow as
+committed (seeds 2 to 5).
 
 Met:
 
@@ -74,12 +75,14 @@ Met:
   per sector, with flagged words where data were lost (cases `resets` and `reset_rclk`), and a
   hold beyond the fill of a reduced queue leaves every frame once per sector with the overflow
   flag (case `hold_long`).
-- The whole device places and routes from `make pnr` with the committed floorplan. In run 6
-  wclk (103.8 to 108.7 MHz), wclk_r (121.2 to 128.9 MHz), mclk (108.8 to 119.6 MHz) and rclk
-  (98.2 to 108.5 MHz) are met on all three routed runs, hold is met on every clock (0.140 ns or
-  more), and every clock crossing is synchronised and within its bound in the routed delays
-  (`scripts/crossing_report.py`; read capture from sclk_shift to sclk 1.60 to 1.93 ns against
-  4.0 ns). ecppack packs the routed configuration (run 5, seed 4, 1.77 MB compressed).
+- The whole device places and routes from `make pnr` with the committed floorplan, in 24 to 28
+  minutes of routing per seed. In run 7 wclk (102.2 to 105.8 MHz), wclk_r (119.1 to 128.5 MHz)
+  and rclk (67.8 to 69.6 MHz) are met on all four seeds and sclk (128.5 and 130.0 MHz) on seeds
+  4 and 5. Hold is met on every clock and seed (0.327 ns or more). Every clock crossing is
+  synchronised and within its bound on seeds 2, 4 and 5 (`scripts/crossing_report.py`; read
+  capture from sclk_shift to sclk 1.41 to 1.66 ns against 4.0 ns). mclk was met on every seed of
+  run 6 (108.8 to 119.6 MHz) with the read FIFOs of SRAM A one row lower. ecppack packs the
+  routed configuration (run 5, seed 4, 1.77 MB compressed).
 - A four-state run in Icarus shows no unknown lane, clock, SRAM control or MISO output after
   reset (`make tbtop-icarus CASE=basic`, 40 µs, and the full case with all 12 checks).
 - Bit-exact model: matcher loop 83.0 cycles per sector frame at 1.5 times the average against
@@ -96,15 +99,17 @@ Met:
 - Planted faults in `tests/mutations.csv` (a centroid constant, a frame-checker condition and a
   link I/O standard) are each caught in CI.
 
-Open (see Known issues): sclk is not met on the whole device.
+Open (see Known issues): no run meets every clock at once. Run 7 misses mclk on every seed and
+sclk on two of four.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| sclk not met | Run 6: 117.3 to 124.7 MHz against 125 on three routed runs. The critical paths run from a frame FIFO's read pointer through its level into the controller's urgent test, and from a read FIFO's write pointer through its free space into the controller's read credit, with 5.5 to 6.4 ns of routing. Commit eb9f4c5 takes the urgent level a cycle late and commit 6cd79c4 moves the read FIFOs of SRAM A beside the controller; that netlist and floorplan are run 7 (`runs/pnr-full.md`). |
-| Area above the plan | 68,915 logic cells (82 %) against the requirements' estimate of 51,400. Sector path about 23,400 out of context against about 20,400 for the same units, receivers about 14,100 against 13,200, framer about 5,000 against 2,500, buffer managers about 6,100 against 3,000, frame timer about 4,150 against 1,200. |
-| router2 does not converge | At 82 % of the logic cells router2's overuse falls to about 1,900 wires and then grows again even with the floorplan, so the flow uses router1 (31 to 40 minutes per seed). |
+| mclk and sclk not met together | Run 7: mclk 77.6 to 86.4 MHz against 90, sclk 120.7 to 130.0 MHz against 125 (met on seeds 4 and 5). With the read FIFOs of SRAM A beside their controller, sclk passes but matcher 0's input logic is pulled to the top row and mclk's critical path crosses the die twice (9.9 ns of routing). With them one row lower (run 6) mclk passes on every seed and sclk misses by 0.02 to 0.7 ns on the controller's read credit. The fix is a read credit from a registered free space, which the queue protocol must first allow (`runs/pnr-full.md`, run 7). |
+| sclk reset assertion over its bound on one seed | Run 7 seed 3: the asynchronous assertion of the sclk reset reaches its synchroniser 8.01 ns after the source against the crossing report's 8.00 ns bound. |
+| Area above the plan | 69,594 logic cells (83 %) against the requirements' estimate of 51,400. Sector path about 23,400 out of context against about 20,400 for the same units, receivers about 14,100 against 13,200, framer about 5,000 against 2,500, buffer managers about 6,100 against 3,000, frame timer about 4,150 against 1,200. |
+| router2 does not converge | At 82 % of the logic cells router2's overuse falls to about 1,900 wires and then grows again even with the floorplan, so the flow uses router1 (24 to 40 minutes per seed). Seed 1 stalled in routing in run 6, so the committed seed is 2. |
 | Floorplan departs from the architecture | The block RAMs do not leave room for two matchers per multiplier row, so all six lie along the lowest row (`doc/floorplan.rst`, review row DR-4). |
 | Sector path out of context 105 to 125 MHz against 133 MHz | Worst paths come from the spread of the frame timer and the 24 hybrid paths (`runs/ooc-cluster.md`). |
 | SRAM sustained budget | 88.63 M accesses per second per device at full load if reads ran at the write rate, against 87.5 M. The output limits reads to 75.7 M in operation. |

@@ -239,10 +239,45 @@ Fix for the next run: the controller takes the urgent level a cycle late (it onl
 write batches), and the read FIFOs of SRAM A move up to the top block RAM row beside their
 controller, with merger 1 moving down a row in exchange.
 
+## Run 7: sclk met on one seed, mclk lost to the read FIFO move
+
+Netlist of commit 85ed3b1 (urgent level a cycle late, matcher late flag, register bus index
+without multipliers; 69,594 logic cells, 83 %), floorplan of commit 6cd79c4, `make pnr-seed-N`
+for seeds 2 to 5 side by side. Seed 1 is left out because it stalled in routing in run 6.
+
+| Clock | Target (MHz) | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Run 6 best |
+|---|---|---|---|---|---|---|
+| wclk | 100 | 105.76 | 105.81 | 104.54 | 102.20 | 108.68 |
+| wclk_r | 100 | 128.49 | 125.06 | 125.14 | 119.08 | 128.90 |
+| sclk | 125 | 120.74 | 123.64 | 129.95 | 128.47 | 124.72 |
+| mclk | 90 | 85.68 | 85.67 | 77.63 | 86.36 | 119.56 |
+| rclk | 25 | 69.64 | 69.35 | 68.67 | 67.84 | 108.47 |
+
+All four seeds routed, in 24 to 28 minutes. Hold passes on every clock and seed (0.327 ns or
+more). The crossing report passes on seeds 2, 4 and 5. On seed 3 the asynchronous assertion of
+the sclk reset reaches its synchroniser 8.01 ns after the source against the 8.00 ns bound, so
+that check fails there.
+
+sclk now passes on seeds 4 and 5 and misses by 0.09 ns on seed 3. mclk fails on every seed, because
+moving the read FIFOs of SRAM A to the top row pulled matcher 0's input logic up with them:
+
+```
+mclk seed 2: matcher[0].match.word_second_valid (46,18) -> 3.26 ns to (23,67) -> drop logic
+             -> 3.87 ns back to (55,19) -> read_fifo[0].crossing.memory CEB;
+             1.73 ns logic, 9.94 ns routing, 11.67 ns
+sclk seed 2: frame_fifo[0].crossing.rd_data -> controller address logic (50,3) -> (39,5)
+             -> read FIFO free space (27,5) -> (48,5); 2.02 ns logic, 6.27 ns routing
+```
+
+So the read FIFOs of SRAM A cannot sit beside the controller and the matchers at once. The
+next step is to put them back between the two (run 6 placement, which met mclk on every
+seed) and take the controller's read credit from a registered copy of their free space,
+which needs the credit rule of the queue protocol extended to a space one cycle old.
+
 ## Placement picture
 
-`runs/placement.png` is drawn by `scripts/placement_picture.py` from the routed netlist of run 5,
-seed 1. The sector path (orange) fills the upper half with the receivers (blue) along both
+`runs/placement.png` is drawn by `scripts/placement_picture.py` from the routed netlist of run 7,
+seed 5. The sector path (orange) fills the upper half with the receivers (blue) along both
 edges, the matchers (violet) lie in a band along the lowest multiplier row, the framer (brown)
 sits at the lower left by the lanes and SRAM B's controller (red) at the lower right by its
 pins, with SRAM A's along the top edge. Before the floorplan (run 3) the placer had put all 24
